@@ -1,0 +1,393 @@
+SITATUNGA-NBF specification
+===========================
+
+SITATUNGA-NBF is the non-bonded pair-force array of the molecular-dynamics
+ASIC. It holds 64 home atoms, streams imported atoms past them at one atom per
+cycle, computes the pair force for every pair that matches, and sums it into
+the home atom's own accumulators. The die carries four copies of the array,
+and the node router sits in the array's notch.
+
+The array is hardened on ASAP7 at 680 ps (1.47 GHz at SS, 0.63 V, 100 C) as
+two levels:
+
+======== ============== ========= ====================== ===================
+level    module         instances cell estimate           macros
+======== ============== ========= ====================== ===================
+tile     ``nbf_tile``   8         38,000                 none
+top      ``nbf_array``  1         28,000 plus 8,000 hold 8 tiles, 12
+                                  buffers                ``fakeram_256x128``
+======== ============== ========= ====================== ===================
+
+The sizing parameter is ``NUM_TILES`` on ``nbf_array``: planned 8, accepted 5
+to 8. Table SRAMs and the peak pair rate follow it. Ports, registers and the
+ordering rules at every shared resource are in ``interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+============== ======== =====================================================
+name           kind     notes
+============== ======== =====================================================
+``core_clk``   clock    680 ps in ``func``; setup uncertainty 20 ps, hold 8 ps
+``fab_clk``    clock    2 ns in ``func``, AHB-Lite only, asynchronous to
+                        ``core_clk``
+``core_rst_n`` reset    active low, synchronous to ``core_clk``
+``fab_rst_n``  reset    active low, synchronous to ``fab_clk`` (HRESETn)
+``func``       mode     ``scan_en`` = 0, ``scan_mode`` = 0
+``shift``      mode     both clocks at 10 ns, ``scan_en`` = 1,
+                        ``scan_mode`` = 1
+============== ======== =====================================================
+
+Every register has a synchronous reset or none. Datapath registers have none.
+Clock gates, synchronizers and SRAMs sit behind the wrappers ``clock_gate``,
+``sync_2ff`` and ``sram_256x128``, and every clock gate takes ``scan_mode`` on
+its test enable.
+
+Job flow
+--------
+
+A job is one home set of 64 atoms and the import stream that runs past it.
+Jobs are numbered from 0 after a core reset. Job N uses the N-th home set
+written at the home load port, the N-th import job at the import port, and
+tile bank N mod 2. Its 64 force records are the N-th group of 64 at the force
+port, in tile and slot order (tile 0 slot 0 first).
+
+Each tile keeps two banks of its 8 home slots (record, mask and three
+accumulators), so that one job computes in one bank while the other is
+unloaded and reloaded. The import stream then does not pause between jobs.
+
+1. Home load. The home load port writes 128 words per set (record, then
+   exclusion mask, for each of the 64 atoms) into the home buffer, which holds
+   two sets. Atom k goes to tile k div 8, slot k mod 8.
+2. Bank load. The home loader sends set N over the home bus into bank N mod 2
+   of every tile, once that bank has been unloaded for job N-2. Writing a
+   slot's record clears that slot's three accumulators in that bank.
+3. Import. Atoms are written into the two import buffers in turn. A buffer
+   holds atoms of consecutive jobs, each entry with its own end-of-job and
+   empty bits. The streamer reads one entry per cycle and broadcasts it to
+   every match unit. When its buffer is drained and the other buffer holds any
+   entry, the buffers swap, with no bubble. The streamer starts job N only
+   once bank N mod 2 holds set N. The last entry of a job carries the
+   end-of-job flag. An empty job is a single entry that carries the flag and
+   no atom, and it is broadcast as the flag alone.
+4. Match. In each tile, 8 match units test the atom against the 8 home atoms
+   of the current bank: exclusion first, then a coarse cutoff on each wrapped
+   axis difference. An atom with any match enters the pair queue once, with an
+   8-bit match mask and its bank. Each tile switches its current bank as the
+   end-of-job flag passes its match stage.
+5. Force. The queue issues one pair per cycle, one mask bit at a time, lowest
+   slot first, into the force pipeline. The result adds into the slot's
+   accumulators in the pair's bank. Every accumulator has its own adder, so
+   every slot can take a result in every cycle.
+6. Done and unload. A tile raises ``done[b]`` once the end-of-job flag of bank
+   b has passed its match stage and the last pair of that bank has been
+   accumulated. The level holds until the bank is loaded again. The unloader
+   takes jobs strictly in order: it waits for ``done[N mod 2]`` from every
+   tile, reads the 64 accumulator triples of that bank into the force buffer,
+   and then frees the bank for the loader. The force buffer drains through the
+   force port.
+
+The import rate is one atom per cycle while no pair queue is full, also
+across job boundaries, as long as a job is longer than the unload and reload
+of the other bank (about 260 cycles, below). The peak is one pair force per
+cycle per tile, 8 per cycle in all.
+
+Formats
+-------
+
+Atom record
+~~~~~~~~~~~
+
+========= ======= =========================================================
+bits      field   meaning
+========= ======= =========================================================
+[23:0]    x       position, unsigned, wrapping (the box is 2^24 units)
+[47:24]   y       position
+[71:48]   z       position
+[83:72]   q       charge, signed
+[95:84]   a       Lennard-Jones repulsion factor, unsigned
+[107:96]  b       Lennard-Jones dispersion factor, unsigned
+[127:108] tag     group in [19:5], member in [4:0]
+========= ======= =========================================================
+
+Positions wrap, so the wrapped difference of two positions is the minimum
+image. A home atom also has a 32-bit exclusion mask.
+
+Units are chosen by software so that the cutoff is at most 65,535 position
+units and the squared cutoff is above 2^31 (a cutoff of 46,341 units or
+more). A cutoff of 1.2 nm at 60,000 units gives 0.02 pm a unit and a box of
+335 nm.
+
+Match
+~~~~~
+
+For home atom i and imported atom j:
+
+- Tag distance: t = (tag_j - tag_i) mod 2^20, read as a signed 20-bit value.
+  The pair is excluded when t lies in -16 to 15 and bit t + 16 of home atom
+  i's mask is set. Software sets bit 16 for the atom itself. Bonded partners
+  numbered near each other are excluded across group boundaries; pairs more
+  than 16 tags apart cannot be excluded here.
+- Wrapped difference, for each axis: d = (p_i - p_j) mod 2^24, read as a
+  signed 24-bit value (home minus imported).
+- Coarse cutoff: \|d\| <= ``CUTOFF`` on all three axes, with \|d\| taken as
+  a 24-bit unsigned magnitude (\|-2^23\| = 2^23).
+- The pair matches when it is not excluded and passes the coarse cutoff.
+
+Force
+~~~~~
+
+Every matched pair goes through the same fixed-point steps. Shifts marked
+``>>>`` are arithmetic (floor); ``[h:l]`` selects bits of a two's-complement
+value.
+
+=== ========================================================= ============
+no. step                                                      width
+=== ========================================================= ============
+1   d = wrapped difference per axis; it fits 17 bits signed    17 s
+    since \|d\| <= ``CUTOFF`` <= 65,535
+2   m = \|d\| per axis                                         16 u
+3   r2 = m_x^2 + m_y^2 + m_z^2                                 34 u
+4   p = r2 * ``INV_RC2``                                       50 u
+5   beyond = p[49:47] != 0 (s >= 1)                            1
+6   index = p[46:39], T = p[38:29]                             8 u, 10 u
+7   word = table[index]; for term k (0 electrostatic, 1        16 s, 14 s,
+    Lennard-Jones 12, 2 Lennard-Jones 6): c0 = word[40k+39 :   10 s
+    40k+24], c1 = word[40k+23 : 40k+10], c2 = word[40k+9 :
+    40k]
+8   h1 = c1 + ((T * c2 + 512) >>> 10)                         15 s
+9   v = c0 + ((T * h1 + 512) >>> 10)                          17 s
+10  qq = q_i * q_j, aa = a_i * a_j, bb = b_i * b_j            24 s, 24 u,
+                                                              24 u
+11  qs = qq >>> 8, as = aa >> 8, bs = bb >> 8                 16 s, 16 u,
+                                                              16 u
+12  gsum = qs * v_0 + as * v_1 - bs * v_2                     35 s
+13  g = 0 if beyond, else gsum >>> 12                         23 s
+14  f = g * d per axis                                        40 s
+15  F = f[39:8] per axis                                      32 s
+16  acc = (acc + F) mod 2^32 per axis                         32
+=== ========================================================= ============
+
+Steps 8 and 9 are Horner's rule, c0 + t (c1 + t c2) with t = T / 2^10, each
+product rounded half up to the coefficient's scale. The sum s of step 5 is
+r2 x ``INV_RC2`` / 2^47, so ``INV_RC2`` = round(2^47 / rc^2), and the index is
+the top 8 bits of s. The scalar g is the force over r, positive when
+repulsive, and d points from the imported atom to the home atom, so the
+force on the home atom is g times d. The accumulators wrap, so a sum is
+independent of the order of its terms and is bit-exact against the model.
+
+This is the interpolated table lookup on a squared magnitude of the digital
+predistorter ASIC paper (Section III.A), applied here to r^2 with 256
+segments and a quadratic in each.
+
+Table
+~~~~~
+
+One 128-bit word per segment holds the three terms (120 bits; [127:120] are
+stored and not used). Software loads the tables. The project's table
+generator (``model/tables.py``) fits each term on each segment through its
+values at t = 0, 1/2 and 1, and scales each term to use its coefficient range.
+The functions are the shifted Coulomb force over r, s^(-3/2) - 1, and the
+Lennard-Jones forces over r, 12 s^(-7) and 6 s^(-4), all clamped where the
+coefficients saturate at small s.
+
+Force record
+~~~~~~~~~~~~
+
+========= ======= ==========================================
+bits      field   meaning
+========= ======= ==========================================
+[31:0]    fx      accumulated force, x
+[63:32]   fy      accumulated force, y
+[95:64]   fz      accumulated force, z
+[115:96]  tag     the home atom's tag
+========= ======= ==========================================
+
+Units
+-----
+
+Top (``nbf_array``)
+~~~~~~~~~~~~~~~~~~~
+
+- Import writer, two import buffers (256 x 128 each) with an end-of-job bit
+  and an empty bit for each entry in registers, and the import streamer.
+- Broadcast spine, pipelined to equal depth for every tile. From the import
+  buffer read (the clock edge at which the SRAM samples the address) to the
+  edge at which every tile's input register takes the atom is exactly 6
+  cycles.
+- Table spine: a table SRAM for each tile (identical contents), the read
+  pipelines, and the write path that loads all of them at once. From the edge
+  that loads a tile's ``tbl_index`` register to the edge at which the tile's
+  input register takes the coefficients is exactly 7 cycles, so the tile
+  needs no valid on the way back.
+- Home load port, home buffer (two sets of 128 words) and the home loader,
+  which drives the home bus.
+- Force unloader, force buffer (four jobs of 64 records) and force port.
+- Stall collector: the OR of every tile's ``pq_stall``, registered once; the
+  streamer issues no buffer read at an edge while that register is set.
+- Register block on ``core_clk`` (control, status, coarse cutoff, 1/rc^2,
+  table window), reached from the AHB-Lite slave on ``fab_clk`` through a
+  four-phase request and acknowledge handshake. The holding registers of
+  address and data carry no reset.
+- Reset trees for each clock, pipelined from a register at each reset pin.
+
+Tile (``nbf_tile``)
+~~~~~~~~~~~~~~~~~~~
+
+Two home banks (8 records and masks each), 8 match units, the pair queue
+with its mask serializer, one force pipeline, 2 x 8 x 3 accumulators with one
+adder each, and the unload mux. Every functional tile port is registered next
+to its pin. ``core_clk``, ``scan_en`` and ``scan_mode`` are not registered,
+since the enables must reach every flop in the cycle they change.
+
+Every product wider than 8 x 8 bits, and every Horner step (multiply, round,
+add), takes two stages at 680 ps. The depth of the force pipeline is free,
+since results only add into accumulators.
+
+Pair queue
+~~~~~~~~~~
+
+An entry holds the imported atom's positions, charge and factors, the match
+mask and the bank (117 bits). The queue raises ``pq_stall`` while its free
+entries are at most R, the number of atoms that can still arrive after the
+stall register changes:
+
+=================================================== ========
+path                                                 cycles
+=================================================== ========
+``pq_stall`` register in the tile to the top's       1
+stall register
+stall register to the first blocked buffer read      1
+buffer read to the tile's input register             6
+tile input register to queue write (match stages)    m
+=================================================== ========
+
+With m match stages, at most 8 + m atoms are on their way when
+``pq_stall`` rises, and R = 8 + m plus one for the queue's own count
+register. The queue holds at least 2R + 1 entries (32), so the entries left
+when the stall drops cover the refill, and a stream with one pair per atom
+runs at full rate. An assertion checks that the queue never overflows. The
+tile RTL gives m and R in ``nbf_pair_queue``.
+
+Control and errors
+------------------
+
+- Table and cutoff writes are accepted only while ``CTRL.enable`` is 0 and the
+  array is idle. Otherwise the slave answers ERROR and nothing changes. While
+  ``enable`` is 0, ``imp_ready`` and ``hld_ready`` are low and the streamer
+  reads nothing. Pairs already matched finish, and unload and the force port
+  go on.
+- ``core_rst_n`` and ``fab_rst_n`` are registered at their pins and
+  distributed by pipelined reset trees. The ready and valid registers of every
+  port take the reset one cycle before the logic behind them, and leave it one
+  cycle after, so that no transfer is accepted that the logic then drops. The
+  AHB address-phase and response registers are the exception: they are reset
+  by ``fab_rst_n`` straight from the pin, with ``ahb_hreadyout`` high during
+  reset, so that an address phase in the first cycle after reset is captured.
+  Its data phase is held (``ahb_hreadyout`` low) until the rest of the slave
+  has left reset.
+- A reset of ``core_clk`` alone clears the core logic and registers (including
+  ``CUTOFF``, ``INV_RC2`` and ``CTRL``), drops every ready and valid at the
+  ports, and leaves SRAM contents as they were, so the tables survive. The
+  core publishes a ready flag that its reset clears and that is set 8 cycles
+  after the reset ends. While the synchronized flag is low, AHB accesses to
+  core resources answer ERROR, and an outstanding request is aborted with
+  ERROR. The core acts only on a request that it has seen low after its flag
+  was set.
+- A reset of ``fab_clk`` alone returns the slave to idle. The core keeps
+  running and completes any request that it has already taken. After its
+  reset or an abort, the slave raises a new request only once a hold-off of 16
+  ``fab_clk`` cycles has passed (longer than the slowest core access plus both
+  synchronizers) and the synchronized acknowledge is low. An access that
+  arrives meanwhile has its data phase extended. The acknowledge synchronizer
+  has no reset.
+- Unsupported sizes and unmapped addresses answer ERROR.
+
+Floorplan
+---------
+
+Tiles are never rotated, only mirrored, since cell rows and poly keep one
+direction across the die. Tiles are therefore landscape, with every port on
+the long edge that faces the spine, and every spine branch that faces tiles
+runs horizontally. The SRAMs (16.72 x 84 um, pins on their left edge on M4)
+stand in a vertical trunk in four columns of three.
+
+============ ========================= ========================================
+region       place (um)                contents
+============ ========================= ========================================
+left column  x 0 to 140, full height   4 tiles in two pairs, each pair facing
+                                       a horizontal tooth (L1 low, L2 high);
+                                       the AHB slave in the gap between the
+                                       pairs at the left edge
+trunk        x 140 to 290, full height 12 SRAMs in four columns of three,
+                                       slots by tooth: table SRAMs at the root
+                                       of their tile's tooth, import and force
+                                       buffers at the notch corner, the home
+                                       buffer at the foot; streamer, loader,
+                                       unloader, register block, spine flops,
+                                       clock trunk
+lower right  x 290 to 580, y 0 to 180  4 tiles in two columns facing tooth R1
+notch        x 290 to 580, y 180 to    the router, outside the block
+             365
+============ ========================= ========================================
+
+The bounding box is about 580 x 365 um (1.6:1) and the notch is its
+upper-right quarter. The first synthesis sets the tile outline (about 135 x
+68 um at 68% utilization), and these figures follow it. Plain channels
+between tiles are 12 um at most. Tiles below a tooth are R0 and tiles above
+are MX, and the left column adds MY, so that every tile's port edge faces the
+trunk.
+
+Pin edges: ``imp_`` on the notch's vertical edge, ``frc_`` on the notch's
+horizontal edge, ``hld_`` and ``scan_`` on the bottom edge, ``ahb_`` and
+``fab_clk`` on the left edge, ``core_clk`` at the foot of the trunk.
+
+Layers: tiles route on M1 to M5 with power pins on M5. The top routes signals
+on M1 to M7 (over the tiles on M6 and M7) and keeps M8 and M9 for power. The
+top grid is M8 and M9 with M6 and M7 straps down to the tile pins and to the
+SRAMs' M4 pins.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is shared out as 0.5% inside the tile and 2.5% in the top,
+since the drops of the two levels add. The top is judged with feed points at
+the die's bumps, taken as a 50 um pitch per rail on M9. SRAM power is not
+characterized; we assume 5 mW for each table SRAM and 4 mW for each buffer
+SRAM, and figures that rest on this are estimates.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the foot of the trunk, and its tree follows the trunk
+and the teeth. The tiles' insertion delay comes from their own timing views,
+and the top balances its registers to it. SRAM clock pins join the register
+tree after the tree is built. ``fab_clk`` enters on the left edge next to the
+AHB slave. The skew of ``core_clk`` across both levels is at most 120 ps.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+===================================== ========================================
+path                                  budget
+===================================== ========================================
+``imp_`` in and out                   270 ps outside, on ``core_clk``
+``hld_`` in and out                   305 ps outside
+``frc_`` in and out                   340 ps outside
+``ahb_`` and ``fab_rst_n``            900 ps outside, on ``fab_clk``
+other ports in ``func``               340 ps outside
+every port in ``shift``               4 ns outside at 10 ns
+crossings                             set_max_delay of one ``core_clk``
+                                      period, data only
+===================================== ========================================
+
+The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, so that shift paths
+get hold repair; the sign-off modes hold them by case analysis.
+
+Scan
+~~~~
+
+Each tile has 4 chains on ``core_clk``. The top has 16 ``core_clk`` chains,
+each a top segment and two tile chains, and chain 16 on ``fab_clk``. No chain
+mixes clocks or ends on a synchronizer's first stage. The scan flops are
+ASAP7 SDFH, which have only QN, so chains invert.
