@@ -1,0 +1,15 @@
+# SYNTHESIS
+SYNTH_COMMAND := gatesyn tools/synth.tcl
+SYNTH_INPUTS := tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_COMMAND := PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_init -no_splash -exit
+PNR_INPUTS := tools/pnr_hooks.tcl
+
+# VERSIONS
+.PHONY: tool-versions
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
