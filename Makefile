@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build
+KIT := $(FLOW_HOME)/platforms/asap7
+LEVEL ?= nbf_tile
+VIEWS_FROM ?= place
+
+# The build folder may be a link into a cache that is not there yet.
+$(shell [ -d $(BUILD) ] || mkdir -p "$$(readlink $(BUILD) || echo $(BUILD))")
+
+# RTL
+COMMON_RTL := rtl/common/nbf_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_2ff.sv
+TILE_RTL := $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+RTL_nbf_tile := $(COMMON_RTL) $(TILE_RTL)
+RTL_nbf_array := $(COMMON_RTL) rtl/common/sram_256x128.sv $(TILE_RTL) $(TOP_RTL)
+
+# MACROS
+TILE_VIEWS := $(BUILD)/nbf_tile/views
+BLACKBOXES_nbf_array := nbf_tile
+MACRO_LIBS_SS_nbf_array := $(TILE_VIEWS)/nbf_tile_ss.lib $(KIT)/lib/NLDM/fakeram_256x128.lib
+MACRO_LIBS_FF_nbf_array := $(TILE_VIEWS)/nbf_tile_ff.lib $(KIT)/lib/NLDM/fakeram_256x128.lib
+MACRO_LEFS_nbf_array := $(TILE_VIEWS)/nbf_tile.lef $(KIT)/lef/fakeram_256x128.lef
+LEVEL_DEPS_nbf_array := nbf_tile-views
+
+# STAGES
+# A level runs those layout stages, in this order, whose script exists.
+STAGE_ORDER := setup floorplan pdn place cts route eco
+stages = $(foreach stage,$(STAGE_ORDER),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage)))
+
+# Inputs that every stage of a level hashes besides its own script and database.
+level_inputs = tools/tools.mk flow/common/kit.tcl $(wildcard constraints/$(1).*.sdc) \
+  $(MACRO_LIBS_SS_$(1)) $(MACRO_LIBS_FF_$(1)) $(MACRO_LEFS_$(1))
+level_env = LEVEL=$(1) STAGE=$(2) STAGE_DIR=$(BUILD)/$(1)/$(2) \
+  MACRO_LIBS_SS="$(MACRO_LIBS_SS_$(1))" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))"
+
+define synth_rule
+.PHONY: $(1)-synth
+$(1)-synth: $(LEVEL_DEPS_$(1))
+	@scripts/run_stage $(BUILD)/$(1)/synth $(RTL_$(1)) $(SYNTH_INPUTS) $(call level_inputs,$(1)) -- \
+	  $(call level_env,$(1),synth) BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_$(1))" \
+	  SDC_FILE=constraints/$(1).flow.sdc $(SYNTH_COMMAND)
+endef
+
+# The setup stage reads the netlist, every later one the database before it.
+stage_input = $(if $(filter synth,$(2)),NETLIST=$(BUILD)/$(1)/synth/$(1).v,IN_DB=$(BUILD)/$(1)/$(2)/$(1).odb)
+
+define pnr_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(1)-$(3)
+	@scripts/run_stage $(BUILD)/$(1)/$(2) $(lastword $(subst =, ,$(call stage_input,$(1),$(3)))) \
+	  flow/$(1)/$(2).tcl flow/common/session.tcl $(wildcard scripts/scan_*.tcl) $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
+	  $(call level_env,$(1),$(2)) $(call stage_input,$(1),$(3)) $(PNR_COMMAND) flow/$(1)/$(2).tcl
+endef
+
+define chain_rules
+$(eval previous := synth)
+$(foreach stage,$(call stages,$(1)),$(eval $(call pnr_rule,$(1),$(stage),$(previous)))$(eval previous := $(stage)))
+endef
+
+# Views are written in one session for each corner.
+define views_rule
+.PHONY: $(1)-views
+$(1)-views: $(1)-$(VIEWS_FROM)
+	@scripts/run_stage $(BUILD)/$(1)/views $(BUILD)/$(1)/$(VIEWS_FROM)/$(1).odb \
+	  flow/$(1)/views.tcl flow/common/session.tcl $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
+	  bash -c '$(foreach corner,SS FF,$(call level_env,$(1),views) CORNER=$(corner) \
+	  IN_DB=$(BUILD)/$(1)/$(VIEWS_FROM)/$(1).odb $(PNR_COMMAND) flow/$(1)/views.tcl &&) true'
+endef
+
+LEVELS := nbf_tile nbf_array
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(LEVELS),$(call chain_rules,$(level)))
+$(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/views.tcl),$(eval $(call views_rule,$(level)))))
+
+# SHORT NAMES
+.PHONY: all synth setup floorplan pdn place cts route eco views
+all: nbf_tile-views nbf_array-$(lastword synth $(call stages,nbf_array))
+synth setup floorplan pdn place cts route eco views: %: $(LEVEL)-%
+tile-%: nbf_tile-% ;
+top-%: nbf_array-% ;
+
+# PICTURES
+PICTURE_FROM ?= place
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" DEF=$(BUILD)/$(LEVEL)/$(PICTURE_FROM)/$(LEVEL).def \
+	  IMAGE=$(BUILD)/$(LEVEL)/$(PICTURE_FROM)/$(LEVEL).png RESOLUTION=0.1 \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$(LEVEL)/$(PICTURE_FROM)/picture.log
+
+.PHONY: clean help
+clean:
+	rm -rf $(BUILD)/$(LEVEL)
+
+help:
+	@echo "make                      tile to placement and views, then the top's stages"
+	@echo "make STAGE LEVEL=NAME     one stage and those before it; NAME is nbf_tile (default) or nbf_array"
+	@echo "make tile-STAGE           the same for nbf_tile, and top-STAGE for nbf_array"
+	@echo "                          stages: synth $(STAGE_ORDER) views (whichever have a script)"
+	@echo "make tile-views VIEWS_FROM=floorplan"
+	@echo "                          LEF and Liberty views of the tile from its floorplan"
+	@echo "make picture LEVEL=NAME PICTURE_FROM=STAGE"
+	@echo "                          a picture of a stage's layout, placement by default"
+	@echo "make clean LEVEL=NAME     remove build/NAME"
+	@echo "make tool-versions        versions of the tools in tools/"
+	@echo "A stage runs again when the content of its inputs or its command changes."
+	@echo "Results, logs and run times are in build/LEVEL/STAGE."

@@ -1,0 +1,247 @@
+# SCAN FLOPS OF ONE CLOCK PORT
+# The clock is traced back through clock gates, buffers and inverters.
+proc scan_clock_port {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+proc scan_flops {clock_port} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [scan_clock_port [$inst findITerm CLK]] eq $clock_port} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# ORDER BY PLACE
+# Flops are taken in strips across the die from the top, each strip in the
+# opposite direction to the one before, so that chains run short.
+proc scan_order {flops strip} {
+  set strip [ord::microns_to_dbu $strip]
+  set top [[[ord::get_db_block] getDieArea] yMax]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {($top - $y) / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Splits an order into chains whose lengths differ by one at most. A chain
+# never ends on a flop whose name matches one of avoid, such as the first
+# stage of a synchronizer; such a flop trades places with the one before.
+proc scan_split {order count {avoid {}}} {
+  set chains {}
+  set total [llength $order]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set chain [lrange $order $first $last]
+    foreach pattern $avoid {
+      if {[string match $pattern [[lindex $chain end] getName]]} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+      }
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# The net that a pin drives, made if the pin drives none.
+proc scan_output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes a buffer, inverter or tie cell that drives nothing, and then
+# whatever fed it alone.
+proc scan_remove_unread {inst} {
+  if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && $net ni $inputs && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        scan_remove_unread $driver
+      }
+    }
+  }
+}
+
+# The RTL ties the chain outputs low until they are stitched. Whatever drove
+# the port is taken off it, and removed if nothing else reads it.
+proc scan_drive_port {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    set name [$old getName]
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        scan_remove_unread [$iterm getInst]
+      }
+    }
+    set old [$block findNet $name]
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# LINK ONE CHAIN
+# QN feeds the next SI, so the chain inverts at every flop.
+proc scan_link {chain in_port out_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [scan_output_net [$inst findITerm QN]]
+  }
+  scan_drive_port $out_port $net
+}
+
+# CHECK
+# Follows each chain from its input port, through any buffers that repair
+# put in, to its output port. Every scan flop must be passed exactly once.
+proc scan_next {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          foreach item [scan_next [$out getNet]] {
+            lappend found $item
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+proc scan_check {ports} {
+  set block [ord::get_db_block]
+  set passed [dict create]
+  set lengths {}
+  foreach {in_port out_port} $ports {
+    set net [[$block findBTerm $in_port] getNet]
+    set length 0
+    while {1} {
+      set next {}
+      foreach item [scan_next $net] {
+        if {[lindex $item 0] eq "flop" || [lindex $item 1] in $ports} {
+          lappend next $item
+        }
+      }
+      if {[llength $next] != 1} {
+        error "scan_check: chain from $in_port forks or ends after $length flops ($next)"
+      }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} {
+        if {$item ne $out_port} {
+          error "scan_check: chain from $in_port ends at $item"
+        }
+        break
+      }
+      set name [$item getName]
+      if {[dict exists $passed $name]} {
+        error "scan_check: $name is passed twice"
+      }
+      dict set passed $name 1
+      incr length
+      set net [[$item findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr total
+    }
+  }
+  if {[dict size $passed] != $total} {
+    error "scan_check: chains pass [dict size $passed] of $total scan flops"
+  }
+  return $lengths
+}
