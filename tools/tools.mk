@@ -6,6 +6,8 @@ SYNTH_INPUTS := tools/synth.tcl
 PNR_COMMAND := PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_init -no_splash -exit
 PNR_INPUTS := tools/pnr_hooks.tcl
 
+include tools/equiv.mk
+
 # VERSIONS
 .PHONY: tool-versions
 tool-versions:
