@@ -68,7 +68,7 @@ define views_rule
 $(1)-views: $(1)-$(VIEWS_FROM)
 	@scripts/run_stage $(BUILD)/$(1)/views $(BUILD)/$(1)/$(VIEWS_FROM)/$(1).odb \
 	  flow/$(1)/views.tcl flow/common/session.tcl $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
-	  bash -c '$(foreach corner,SS FF,$(call level_env,$(1),views) CORNER=$(corner) \
+	  bash -c '$(foreach corner,SS TT FF,$(call level_env,$(1),views) CORNER=$(corner) \
 	  IN_DB=$(BUILD)/$(1)/$(VIEWS_FROM)/$(1).odb $(PNR_COMMAND) flow/$(1)/views.tcl &&) true'
 endef
 
@@ -109,3 +109,38 @@ help:
 	@echo "make tool-versions        versions of the tools in tools/"
 	@echo "A stage runs again when the content of its inputs or its command changes."
 	@echo "Results, logs and run times are in build/LEVEL/STAGE."
+
+# EQUIVALENCE AND TARGET CHECKS
+# The last stage's netlist is proved equal to the RTL, and the placed layout
+# is held to the floorplan and scan targets. EQUIV_NETLIST and EQUIV_DIR, or
+# CHECK_DEF and CHECK_DIR, point one level's check at other files.
+CHECK_FROM ?= place
+last_stage = $(lastword synth $(call stages,$(1)))
+equiv_dir = $(or $(EQUIV_DIR),$(BUILD)/$(1)/equiv)
+equiv_netlist = $(or $(EQUIV_NETLIST),$(BUILD)/$(1)/$(call last_stage,$(1))/$(1).v)
+check_dir = $(or $(CHECK_DIR),$(BUILD)/$(1)/check)
+
+define equiv_rule
+.PHONY: $(1)-equiv
+$(1)-equiv: $(1)-$(call last_stage,$(1))
+	@scripts/run_stage $(call equiv_dir,$(1)) $(call equiv_netlist,$(1)) $(RTL_$(1)) \
+	  $(EQUIV_INPUTS) $(call level_inputs,$(1)) -- \
+	  LEVEL=$(1) STAGE_DIR=$(call equiv_dir,$(1)) NETLIST=$(call equiv_netlist,$(1)) \
+	  HINTS=$(BUILD)/$(1)/synth/stages RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  MACRO_LIBS_SS="$(MACRO_LIBS_SS_$(1))" CLOCK_SDC=constraints/$(1).func.sdc $(EQUIV_COMMAND)
+endef
+
+# Every check prints a line, and the log keeps the router's messages.
+define check_rule
+.PHONY: $(1)-check
+$(1)-check: $(1)-$(CHECK_FROM)
+	@mkdir -p $(call check_dir,$(1))
+	@status=0; LEVEL=$(1) DEF=$(or $(CHECK_DEF),$(BUILD)/$(1)/$(CHECK_FROM)/$(1).def) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(1))" OUT_DIR=$(call check_dir,$(1)) \
+	  $(PNR_COMMAND) scripts/check_targets.tcl > $(call check_dir,$(1))/check.log 2>&1 || status=$$$$?; \
+	  grep -E '^(PASS|FAIL) |^[0-9]+ passed' $(call check_dir,$(1))/check.log || true; \
+	  if [ $$$$status -ne 0 ]; then echo "$(1)-check failed, log in $(call check_dir,$(1))/check.log" >&2; exit 1; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
