@@ -58,7 +58,8 @@ proc scan_order {flops strip} {
 
 # Splits an order into chains whose lengths differ by one at most. A chain
 # never ends on a flop whose name matches one of avoid, such as the first
-# stage of a synchronizer; such a flop trades places with the one before.
+# stage of a synchronizer: the last flop that matches none moves to the end.
+# Two synchronizers can sit side by side, so one swap is not enough.
 proc scan_split {order count {avoid {}}} {
   set chains {}
   set total [llength $order]
@@ -66,14 +67,29 @@ proc scan_split {order count {avoid {}}} {
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
     set chain [lrange $order $first $last]
-    foreach pattern $avoid {
-      if {[string match $pattern [[lindex $chain end] getName]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+      if {![scan_name_matches [[lindex $chain $position] getName] $avoid]} {
+        break
       }
     }
+    if {$position < 0} {
+      error "scan_split: every flop of chain $index matches $avoid"
+    }
+    set tail [lindex $chain $position]
+    set chain [lreplace $chain $position $position]
+    lappend chain $tail
     lappend chains $chain
   }
   return $chains
+}
+
+proc scan_name_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # The net that a pin drives, made if the pin drives none.
