@@ -114,8 +114,8 @@ Positions wrap, so the wrapped difference of two positions is the minimum
 image. A home atom also has a 32-bit exclusion mask.
 
 Units are chosen by software so that the cutoff is at most 65,535 position
-units and the squared cutoff is above 2^31 (a cutoff of 46,341 units or
-more). A cutoff of 1.2 nm at 60,000 units gives 0.02 pm a unit and a box of
+units and round(2^47 / rc^2) fits the 16 bits of ``INV_RC2`` (a cutoff of
+46,342 units or more). A cutoff of 1.2 nm at 60,000 units gives 0.02 pm a unit and a box of
 335 nm.
 
 Match

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before design work,
+by working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the budgets. A second reading of the plan added R11 to R15.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. No requirement was eased.
+
+Bench runs are named by their plusargs (``test=short_jobs`` and so on) in
+``tb/nbf_array_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Unload started when the last atom left the streamer. In a one-atom job
+       that matches tile 0 slot 0, the slot is read at about cycle 3 and the
+       force lands at about cycle 32, so the job reports 0 and the next job
+       gains the force.
+     - An end-of-job flag travels with the broadcast. A tile reports a bank
+       done only after the flag has passed its match stage and the bank's
+       last pair has been accumulated, and the unloader waits for every tile.
+     - ``test=short_jobs``: a one-atom job and a job whose last atom is its
+       only match, bit-exact against the model.
+   * - R2
+     - high
+     - Accumulators were cleared only at unload. The first job after reset
+       summed onto power-up contents, and a core reset in mid-job added the
+       aborted sums into the next job.
+     - Writing a slot's home record clears its accumulators in that bank.
+     - Gate simulation from random starts and all ones (sign-off gatesim);
+       ``test=core_reset``: reset in mid-job, then a full job against the
+       model.
+   * - R3
+     - high
+     - A job switch idled the broadcast for about 230 cycles (drain, 64
+       unloads, 128 home words), so 256-atom jobs streamed at 0.56 atom per
+       cycle.
+     - Two home banks per tile slot, a home bus apart from the broadcast, and
+       unload and reload of the idle bank in the background.
+     - ``test=workload`` (import rate over four or more back-to-back jobs,
+       goal 990 per 1000 cycles) and ``test=short_jobs``.
+   * - R4
+     - high
+     - Products below 16 x 16 bits in one stage: a 12 x 12 product summed to
+       685 ps at SS from the tables, 739 ps with OCV and uncertainty.
+     - Every product wider than 8 x 8 and every Horner step takes two stages.
+     - Placed timing of the tile at SS (``runs/``); sign-off setup at SS.
+   * - R5
+     - high
+     - The AHB handshake went out of step after a one-sided reset: a fab
+       reset while the core held acknowledge let the next read complete with
+       old data; a core reset with a request pending performed a write that
+       was answered ERROR; a one-cycle core reset was not seen.
+     - Core ready flag, cleared by reset and set 8 cycles after it; ERROR and
+       abort while it is low; the core acts only on a request seen low after
+       the flag rose; the slave raises a request only when the synchronized
+       acknowledge is low.
+     - ``test=fab_reset`` and ``test=core_reset``: resets of one cycle and of
+       many with a request pending, and an access in the first cycle after
+       each reset ends.
+   * - R6
+     - medium
+     - A queue sized only against overflow (13 entries for R = 13) stalls
+       whenever one entry is queued, so one pair per atom runs at half rate.
+     - A queue of at least 2R + 1 entries (32), stall at R free, and an
+       assertion that it never overflows.
+     - ``test=one_match`` (import rate 1 per cycle) and ``test=workload``
+       (pair rate, goal 7800 per 1000 cycles).
+   * - R7
+     - medium
+     - Exclusion by equal group limited bonded exclusions to 32-atom groups,
+       so a peptide bond between residues could not be excluded.
+     - Exclusion by signed tag distance -16 to 15 with mask bit d + 16.
+     - ``test=edges``: distances -17, -16, 0, 15, 16 and across a group
+       boundary.
+   * - R8
+     - medium
+     - A port's ready register was still 1 on the first edge of a core
+       reset, so the router completed a transfer that the logic dropped.
+     - Port ready and valid registers take the reset one cycle before the
+       logic behind them and leave it one cycle after.
+     - ``test=core_reset`` with valid held high: accepted transfers equal
+       stored ones.
+   * - R9
+     - medium
+     - Registered scan enables in the tile followed the chain data in shift,
+       so no tile chain flushed; with the enables held by case analysis in
+       the flow, shift hold at FF was never repaired.
+     - ``core_clk``, ``scan_en`` and ``scan_mode`` are not registered at tile
+       ports; the flow's SDC leaves the enables free and the sign-off modes
+       hold them.
+     - Scan shift simulation through every chain at both levels and sign-off
+       hold in ``shift`` at FF. Not run yet: chains are stitched after
+       placement.
+   * - R10
+     - medium
+     - Four SRAMs a trunk column put seven SRAMs in six slots in the lower
+       half, and the SRAMs' 50 ps hold needs about 8,000 buffers missing from
+       the top's budget.
+     - Four columns of three, slots by tooth; hold buffers in the top's
+       budget.
+     - Floorplan target script (macro slots, keep-outs) and sign-off hold at
+       FF. Not run yet.
+   * - R11
+     - high
+     - Jobs of 300 atoms back to back: buffer B closes on ``imp_last`` with
+       44 atoms while A is read, the writer waits for A, and the import rate
+       falls to 586 per 1000 cycles.
+     - A buffer holds atoms of consecutive jobs with an end bit and an empty
+       bit per entry; the buffers swap when the streamer's is drained and the
+       other holds an entry.
+     - ``test=jobs300``: import rate over back-to-back 300-atom jobs.
+   * - R12
+     - high
+     - A short job reported done before the job ahead of it: a one-atom job in
+       bank 1 passed while bank 0 still had 120 pairs queued, and a single
+       ``done`` bit let bank 0 be unloaded early.
+     - ``done`` is one level per bank, held until the bank is written again,
+       and the unloader takes jobs strictly in order.
+     - ``test=short_jobs``: a long job in one tile followed by a one-atom
+       job that matches nothing.
+   * - R13
+     - high
+     - The first AHB access after ``fab_rst_n`` was lost: its address phase
+       fell while the pipelined reset still held the slave, and the data
+       phase was answered OKAY.
+     - The address-phase and response registers are reset from the pin, with
+       ``ahb_hreadyout`` high in reset; the data phase is held until the rest
+       of the slave is out of reset.
+     - ``test=fab_reset``: an access in the first cycle after reset.
+   * - R14
+     - high
+     - After a one-cycle ``fab_rst_n``, an acknowledge of the request taken
+       before the reset arrived after the slave had raised a new request, so
+       a new write was dropped or a new read returned old data.
+     - After a fab reset or an abort the slave waits 16 ``fab_clk`` cycles
+       and for a low synchronized acknowledge before it raises a request.
+     - ``test=fab_reset``: a one-cycle reset during a table access, then a
+       write and a read-back.
+   * - R15
+     - medium
+     - The import port had no way to send an empty job, so router and array
+       could disagree on which home set an import stream belongs to.
+     - ``imp_empty`` marks a beat with ``imp_last`` that carries no atom; the
+       streamer broadcasts the end flag alone.
+     - ``test=short_jobs``: empty jobs between normal jobs.

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Every check that CI runs, in order; each step's log is in build/ci.
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# A placed or routed stage must not end with negative slack unless
+# signoff/pending lists the level's slack as open.
+slack_held() {
+  local level=$1
+  local summary
+  summary=$(ls -t build/$level/{route,cts,place}/summary.txt 2>/dev/null | head -n 1)
+  if [ -z "$summary" ]; then
+    echo "no summary of a placed stage for $level"
+    return 1
+  fi
+  local wns
+  wns=$(awk '$1 == "wns_ps" {print $2}' "$summary")
+  if [ -z "$wns" ]; then
+    echo "no wns_ps in $summary"
+    return 1
+  fi
+  echo "$summary: wns_ps $wns"
+  if awk -v wns="$wns" 'BEGIN {exit !(wns < 0)}'; then
+    grep -q "^$level:slack" signoff/pending 2>/dev/null && return 0
+    return 1
+  fi
+}
+
+# SPECIFICATION AND MODEL
+step lock signoff lock
+step model python3 model/test_model.py
+step cases python3 model/make_cases.py --check
+
+# FUNCTION
+step array-function signoff run signoff/nbf_array.toml --only lock,design,bench,mutants --out build/ci/array-function
+step tile-function signoff run signoff/nbf_tile.toml --only lock,design --out build/ci/tile-function
+
+# FLOW AT FULL SIZE
+step flow make all
+step tile-slack slack_held nbf_tile
+step array-slack slack_held nbf_array
+step tile-early signoff run signoff/nbf_tile.toml --early build/nbf_tile/place/nbf_tile.def --out build/ci/tile-early
+step array-early signoff run signoff/nbf_array.toml --early build/nbf_array/place/nbf_array.def --out build/ci/array-early
+step tile-equiv make nbf_tile-equiv
+step array-equiv make nbf_array-equiv
+step tile-targets make nbf_tile-check
+step array-targets make nbf_array-check
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
