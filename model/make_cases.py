@@ -340,10 +340,28 @@ def edges_table():
     return words
 
 
+def probe_tags_and_masks(case, homes, atoms, intended, tags, masks, rng):
+    # Two imports per home that its mask excludes and two that it passes, all inside the cutoff.
+    for slot in range(model.HOME_ATOMS):
+        atom, _ = homes[slot]
+        homes[slot] = (atom._replace(tag=tags[slot]), masks[slot])
+    window = [distance for distance in range(model.EXCLUDE_LOW, model.EXCLUDE_HIGH + 1) if distance != 0]
+    for slot in range(model.HOME_ATOMS):
+        home = homes[slot][0]
+        excluded = [distance for distance in window if masks[slot] >> (distance + 16) & 1]
+        passed = [distance for distance in window if not masks[slot] >> (distance + 16) & 1]
+        for distance in rng.sample(excluded, 2) + rng.sample(passed, 2):
+            intended[len(atoms)] = [] if distance in excluded else [slot]
+            atoms.append(case.near(home, random_offset(rng, 20000, 50000), rng.choice(("NA", "CL")),
+                                   tag=home.tag + distance))
+
+
 def build_edges():
     case = CaseBuilder("edges", 2002, cutoff=65535, inv_rc2=30000, segments=256, table=edges_table())
     rng = case.rng
     cutoff = case.cutoff
+    probe_rng = random.Random(2012)
+    first_tags = []
 
     def moderate():
         return random_offset(rng, 20000, 50000)
@@ -416,6 +434,7 @@ def build_edges():
     add([], case.near(home, (cutoff, -cutoff, cutoff + 1), "CL"))
     add([], case.near(home, (-cutoff - 1, cutoff, -cutoff), "CL"))
     case.add_job(homes, atoms, intended)
+    first_tags.append([atom.tag for atom, _ in homes])
 
     # WRAP, BEYOND AND SEGMENT EDGES
     homes = case.grid_homes(0x20000)
@@ -455,6 +474,7 @@ def build_edges():
     add([26], case.near(homes[26][0], (0, 0, 0), "NA"))
     add([26], case.near(homes[26][0], (1, 0, 0), "NA"))
     case.add_job(homes, atoms, intended)
+    first_tags.append([atom.tag for atom, _ in homes])
 
     # HORNER TIES, EXTREME COEFFICIENTS AND PRODUCT SIGNS
     homes = case.grid_homes(0x30000)
@@ -481,6 +501,13 @@ def build_edges():
         set_home(slot, q=0, a=home_factor, b=import_factor)
         offset = random_offset(rng, 3000, 30000)
         add([slot], case.near(homes[slot][0], offset, "O", q=0, a=import_factor, b=home_factor))
+
+    # TAG BITS AND MASKS IN EVERY SLOT
+    # Jobs 2 and 3 take the complemented tags of jobs 0 and 1 in the same bank, and masks that are
+    # each other's complement, so every stored tag and mask bit is seen both ways.
+    probe_masks = [probe_rng.getrandbits(32) for _ in range(model.HOME_ATOMS)]
+    probe_tags_and_masks(case, homes, atoms, intended, [tag ^ (TAGS - 1) for tag in first_tags[0]],
+                         probe_masks, probe_rng)
     case.add_job(homes, atoms, intended)
 
     # ACCUMULATOR WRAP
@@ -494,6 +521,8 @@ def build_edges():
             offset = (sign * abs(offset[0]), offset[1], offset[2])
             add([slot], case.near(homes[slot][0], offset, "CL", q=-2048, a=4095,
                                   b=4095 if index == 200 else 0))
+    probe_tags_and_masks(case, homes, atoms, intended, [tag ^ (TAGS - 1) for tag in first_tags[1]],
+                         [mask ^ 0xFFFFFFFF for mask in probe_masks], probe_rng)
     case.add_job(homes, atoms, intended)
     return case
 
@@ -605,6 +634,15 @@ def build_short_jobs():
             plan[-1] = [slot, slot + 1] if slot % 8 != 7 else [slot]
         job(plan)
     case.add_empty_job(homes())
+
+    # END FLAGS AT THE TOP OF IMPORT BUFFER 0
+    # Job ends fall on beats 510 to 514 and nowhere in the twelve beats before. With no gaps at the
+    # port the writer keeps both buffers full, so beats 257 to 512 fill buffer 0, and its entries
+    # 249 and 255 differ in the end flag even if that fill starts two beats early or late.
+    plan = [[] if rng.random() < 0.6 else [rng.randrange(64)] for _ in range(511 - len(case.beats))]
+    job(plan)
+    for number in range(4):
+        job([[rng.randrange(64)]] if number % 2 == 0 else [[]])
     return case
 
 
