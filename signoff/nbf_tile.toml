@@ -26,3 +26,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Scan flops are swapped in and stitched after the floorplan, so the RTL has
+# the scan ports but no chains.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+[files]
+synth = "build/nbf_tile/synth/nbf_tile.v"
+def = "build/nbf_tile/route/nbf_tile.def"
+gds = "build/nbf_tile/gds/nbf_tile.gds"
