@@ -7,7 +7,7 @@ include tools/tools.mk
 BUILD := build
 KIT := $(FLOW_HOME)/platforms/asap7
 LEVEL ?= nbf_tile
-VIEWS_FROM ?= place
+VIEWS_FROM ?= route
 
 # The build folder may be a link into a cache that is not there yet.
 $(shell [ -d $(BUILD) ] || mkdir -p "$$(readlink $(BUILD) || echo $(BUILD))")
@@ -86,11 +86,17 @@ top-%: nbf_array-% ;
 
 # PICTURES
 PICTURE_FROM ?= place
+PICTURE_RESOLUTION ?= 0.1
+PICTURE ?= $(BUILD)/$(LEVEL)/$(PICTURE_FROM)/$(LEVEL).png
 .PHONY: picture
 picture:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" DEF=$(BUILD)/$(LEVEL)/$(PICTURE_FROM)/$(LEVEL).def \
-	  IMAGE=$(BUILD)/$(LEVEL)/$(PICTURE_FROM)/$(LEVEL).png RESOLUTION=0.1 \
+	  IMAGE=$(PICTURE) RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$(LEVEL)/$(PICTURE_FROM)/picture.log
+
+.PHONY: doc-picture
+doc-picture:
+	$(MAKE) picture LEVEL=nbf_array PICTURE_RESOLUTION=1.0 PICTURE=doc/images/nbf_array.png
 
 .PHONY: clean help
 clean:
@@ -105,8 +111,10 @@ help:
 	@echo "                          LEF and Liberty views of the tile from its floorplan"
 	@echo "make picture LEVEL=NAME PICTURE_FROM=STAGE"
 	@echo "                          a picture of a stage's layout, placement by default"
+	@echo "make doc-picture          the README's picture of the top, doc/images/nbf_array.png"
 	@echo "make clean LEVEL=NAME     remove build/NAME"
 	@echo "make tool-versions        versions of the tools in tools/"
+	@echo "make ci                   every check that CI runs (scripts/ci.sh)"
 	@echo "A stage runs again when the content of its inputs or its command changes."
 	@echo "Results, logs and run times are in build/LEVEL/STAGE."
 
@@ -144,3 +152,49 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# GDS
+# The last stage's DEF is streamed with the kit's layer map and cell layouts,
+# and with the GDS of the level's blocks. The kit has no layout for the
+# fakeram macros, so these stay empty cells.
+GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_GDS_nbf_array := $(BUILD)/nbf_tile/gds/nbf_tile.gds
+GDS_EMPTY_nbf_array := fakeram_.*
+GDS_DEPS_nbf_array := nbf_tile-gds
+gds_def = $(BUILD)/$(1)/$(call last_stage,$(1))/$(1).def
+
+define gds_rule
+.PHONY: $(1)-gds
+$(1)-gds: $(1)-$(call last_stage,$(1)) $(GDS_DEPS_$(1))
+	@scripts/run_stage $(BUILD)/$(1)/gds $(call gds_def,$(1)) scripts/gds_stream.py $(MACRO_LEFS_$(1)) $(MACRO_GDS_$(1)) -- \
+	  $(GDS_PYTHON) scripts/gds_stream.py --def $(call gds_def,$(1)) --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) $(MACRO_LEFS_$(1)) --gds $(KIT_GDS) $(MACRO_GDS_$(1)) \
+	  $(if $(GDS_EMPTY_$(1)),--allow-empty '$(GDS_EMPTY_$(1))') --out $(BUILD)/$(1)/gds/$(1).gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+.PHONY: gds
+gds: $(LEVEL)-gds
+
+# SPINE REPORT
+# Slack and wire of the broadcast and table paths to each tile of the routed
+# top. SPINE_DEF, SPINE_SPEF and SPINE_DIR point it at other files.
+SPINE_DIR ?= $(BUILD)/nbf_array/route
+SPINE_DEF ?= $(BUILD)/nbf_array/route/nbf_array.def
+SPINE_SPEF ?= $(BUILD)/nbf_array/route/nbf_array.spef
+.PHONY: nbf_array-spine
+nbf_array-spine: nbf_array-route
+	@mkdir -p $(SPINE_DIR)
+	@LEVEL=nbf_array STAGE_DIR=$(SPINE_DIR) DEF=$(SPINE_DEF) SPEF=$(SPINE_SPEF) OUT=$(SPINE_DIR)/spine_report.rst \
+	  MACRO_LIBS_SS="$(MACRO_LIBS_SS_nbf_array)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_nbf_array)" \
+	  MACRO_LEFS="$(MACRO_LEFS_nbf_array)" $(PNR_COMMAND) scripts/spine_report.tcl > $(SPINE_DIR)/spine_report.log 2>&1 \
+	  || { grep -E '^Error|^\[ERROR' $(SPINE_DIR)/spine_report.log >&2; echo "spine report failed, log in $(SPINE_DIR)/spine_report.log" >&2; exit 1; }
+	@cat $(SPINE_DIR)/spine_report.rst
