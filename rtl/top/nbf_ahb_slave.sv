@@ -91,7 +91,7 @@ module nbf_ahb_slave (
   assign reject    = waiting & settled & !ready_sync;
   assign issue     = waiting & settled & ready_sync & !ack_sync;
   assign complete  = slave_rst_n & pending & req_q & ack_sync;
-  assign lose      = req_q & !ready_lost & !ready_sync;
+  assign lose      = req_q & !ready_lost & !ready_sync & !ack_sync;
   assign abort     = slave_rst_n & pending & req_q & ready_lost & settled & !ready_sync & !ack_sync;
   assign finish    = reject | complete | abort;
 

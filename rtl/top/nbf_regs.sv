@@ -59,13 +59,12 @@ module nbf_regs (
 
   // A request is served only once req has been seen low with the ready flag
   // set. A request left high across a core reset was already aborted by the
-  // slave and is never performed. The slave is sent armed rather than the
-  // tree's flag, so that even if it missed the short low pulse of a core
-  // reset, it sees the flag stay low while its old req is high and aborts.
-  // A table access still answers when tbl_done arrives on the first edge of
-  // a core reset, because the datapath took the SRAM write in that cycle.
-  assign start        = core_rst_n & armed & req_sync & !ack_q & !busy;
-  assign launch       = start & !refused & table_access & (!hold_write | (word == 2'd3));
+  // slave and is never performed.
+  assign start  = core_rst_n & armed & req_sync & !ack_q & !busy;
+  assign launch = start & !refused & table_access & (!hold_write | (word == 2'd3));
+
+  // Not gated by the reset: a tbl_done seen on the first edge of a core reset
+  // still answers, because the SRAM took that write in the cycle before.
   assign finish_table = busy & tbl_done;
   assign respond      = (start & !launch) | finish_table;
 
@@ -151,6 +150,10 @@ module nbf_regs (
 
   assign tbl_req_data = {table_hold[3], table_hold[2], table_hold[1], table_hold[0]};
   assign ack          = ack_q;
-  assign ready_flag   = armed;
+
+  // The slave sees armed rather than the tree's flag. Should it miss the
+  // short low pulse of a core reset, the flag then stays low while its old
+  // req is high, and it aborts that request.
+  assign ready_flag = armed;
 
 endmodule
