@@ -303,6 +303,45 @@ Control and errors
   has no reset.
 - Unsupported sizes and unmapped addresses answer ERROR.
 
+Register access handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave takes the address phase, loads the holding registers (address,
+write, write data) and raises ``req``. The core synchronizes ``req``, serves
+the access (an ERROR decision, a register operation or a table request),
+writes the response registers and raises ``ack``. The slave synchronizes
+``ack``, ends the data phase and drops ``req``, and the core drops ``ack``
+once it sees ``req`` low. Only ``req``, ``ack`` and the ready flag pass
+through synchronizers; the holding and response registers are stable while
+they are read. A register access holds ``ahb_hreadyout`` low for 4 to 5
+``fab_clk`` cycles, and a table access for up to 9.
+
+The hazards of a reset of one side, and how they are handled:
+
+- Fab reset while the core holds ``ack``. The ``ack`` synchronizer has no
+  reset, and the slave raises a new request only after its 16-cycle hold-off
+  and once the synchronized ``ack`` is low. The old acknowledge therefore
+  never completes a new access.
+- One-cycle fab reset with the core slow to answer. The core finishes what it
+  has taken. The hold-off (32 ns) is longer than the slowest core access plus
+  both synchronizers (about 15 ns), so a late acknowledge comes and goes
+  before the next request.
+- Core reset with a request pending. The core serves a request only after it
+  has seen ``req`` low with its ready flag set, so a request left high across
+  the reset is never served. The flag that the slave sees is this armed
+  state, so a slave that missed a short reset sees the flag stay low under
+  its old request and aborts it with ERROR after 16 cycles.
+- Served just before a core reset. ``ack`` and the response registers carry
+  no reset, so the access completes with its own answer.
+- Table write cut by a core reset. The datapath reports a write done in the
+  cycle that the SRAMs take it, and a done seen on the first edge of a core
+  reset still answers, so a write is answered OKAY exactly when it was
+  performed.
+
+The hold-off assumes a ``fab_clk`` period below about 6 ns, so that the
+slave always sees the low pulse of the ready flag. ``STATUS`` answers OKAY
+while the flag is low and reads 0 then, so software can poll it.
+
 Floorplan
 ---------
 
