@@ -1,0 +1,283 @@
+source flow/common/session.tcl
+
+# Setup and hold are repaired at SS and FF together, so both corners are
+# loaded in this session.
+read_db $::env(IN_DB)
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach file [concat [kit_liberty $corner] $::env(MACRO_LIBS_$corner)] {
+    read_liberty -corner $corner $file
+  }
+}
+read_sdc $sdc_file
+set_wire_values
+set_dont_use $kit_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc register_cell {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc core_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on a macro tree of their own, which reaches
+# them about 150 ps before the registers. Their clock pins are therefore
+# taken off core_clk here and joined to the register tree after it is built.
+set ram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne "core_clk"} {
+    error "SRAM [$inst getName] is not clocked by core_clk"
+  }
+  $iterm disconnect
+  lappend ram_clocks $iterm
+}
+
+# CLOCK TREES
+# The tiles' clock insertion delay comes from their timing views, and the
+# tree builder balances the top's registers to it. The skew bound keeps the
+# port registers within the 30 ps sign-off window around the mean arrival.
+set cells_before_tree [core_cell_count]
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 25 -apply_ndr root_only
+set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the net two levels above an ungated leaf. A leaf buffer far off made the
+# SRAM clock 80 ps late at FF. The earlier clock also widens the window for
+# the port paths into the SRAMs, whose hold cells cost more setup at SS
+# than they give hold at FF. A leaf is ungated when only buffers lie
+# between it and core_clk.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc ungated_leaf {net} {
+  while {[$net getName] ne "core_clk"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set feeds {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![register_cell $inst]} {
+    continue
+  }
+  set leaf [$clock_pin getNet]
+  set driver [driver_of $leaf]
+  if {$driver eq "" || ![ungated_leaf $leaf]} {
+    continue
+  }
+  set parent [input_net [$driver getInst]]
+  if {[$parent getName] eq "core_clk"} {
+    continue
+  }
+  set feed [input_net [[driver_of $parent] getInst]]
+  if {[$feed getName] ne "core_clk" && ![dict exists $feeds $feed]} {
+    dict set feeds $feed [center [driver_of $feed]]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set out [open $stage_dir/sram_clocks.txt w]
+set index 0
+foreach iterm $ram_clocks {
+  set pin [center $iterm]
+  lassign [lindex [lsort -integer -index 0 [lmap {net driver} $feeds {
+    list [distance $driver $pin] $net
+  }]] 0] reach feed
+  set ram_box [[$iterm getInst] getBBox]
+  set x [expr {[lindex $pin 0] - [$ram_box xMin] < [$ram_box xMax] - [lindex $pin 0] ?
+    [$ram_box xMin] - 2 * $dbu : [$ram_box xMax] + $dbu}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x [lindex $pin 1]
+  $buffer setPlacementStatus PLACED
+  puts $out [format "%-52s %-28s %6.1f um" [[$iterm getInst] getName] [$feed getName] [expr {$reach / double($dbu)}]]
+  incr index
+}
+close $out
+global_connect
+
+# CONSTRAINTS ON THE TREE
+# Port budgets count from the mean register arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP AND HOLD REPAIR
+# The spine boxes are full once the hold cells come, and legalizing then
+# fails on their clock gates. They served placement alone, so they go here.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+repair_timing -setup
+set cells_before_hold [core_cell_count]
+# The delay cells are barred with the other *xp* cells, but they pad hold
+# into the SRAMs with a fraction of the buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set hold_cells [expr {[core_cell_count] - $cells_before_hold}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK REPORT
+# Port registers are those that a data port reaches, or that reach one,
+# through logic alone. The scan controls are left out, since every flop is
+# on their paths.
+proc port_register_pins {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^scan_(en|mode)$} [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while {[llength $forward]} {
+    set forward [lassign $forward net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[register_cell $inst]} {
+        dict set found [string map {\\ {}} [$inst getName]]/CLK 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend forward [$out getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set backward [lassign $backward net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[register_cell $inst]} {
+        dict set found [string map {\\ {}} [$inst getName]]/CLK 1
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend backward [$in getNet]
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+set out [open $stage_dir/clock_report.txt w]
+puts $out [format "cells added by the tree  %d" $tree_cells]
+puts $out [format "hold cells               %d" $hold_cells]
+puts $out ""
+set port_pins [port_register_pins]
+foreach clock {core_clk fab_clk} {
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set times [dict values $pins]
+    set by_name {}
+    dict for {sink time} $pins {
+      dict set by_name [string map {\\ {}} [get_full_name $sink]] $time
+    }
+    set spread 0.0
+    set worst ""
+    foreach name $port_pins {
+      if {[dict exists $by_name $name] && abs([dict get $by_name $name] - $mean) > $spread} {
+        set spread [expr {abs([dict get $by_name $name] - $mean)}]
+        set worst $name
+      }
+    }
+    puts $out [format "%-8s %-3s registers %5d  mean %6.1f  min %6.1f  max %6.1f  port spread %5.1f  %s" \
+      $clock $corner [dict size $pins] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $spread $worst]
+  }
+}
+close $out
+report_clock_skew > $stage_dir/clock_skew.rpt
+foreach corner {SS FF} {
+  report_clock_skew -corner $corner >> $stage_dir/clock_skew.rpt
+  report_clock_latency -corner $corner >> $stage_dir/clock_skew.rpt
+}
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $stage_dir/hold_paths.rpt
+set out [open $stage_dir/slack.txt w]
+foreach corner {SS FF} {
+  puts $out [format "%s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $out
+
+report_stage
+save_stage
