@@ -1,6 +1,11 @@
 include = "signoff/nbf_tile.limits.toml"
 design = "designs/nbf_tile.json"
 
+# The tile is tested where it stands, in the top's bench, whose SRAMs need
+# their model.
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nbf_tile.func.sdc"]
