@@ -54,7 +54,7 @@ step cases python3 model/make_cases.py --check
 
 # FUNCTION
 step array-function signoff run signoff/nbf_array.toml --only lock,design,bench,mutants --out build/ci/array-function
-step tile-function signoff run signoff/nbf_tile.toml --only lock,design --out build/ci/tile-function
+step tile-function signoff run signoff/nbf_tile.toml --only lock,design,bench --out build/ci/tile-function
 
 # FLOW AT FULL SIZE
 step flow make all
