@@ -48,7 +48,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/nbf_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
