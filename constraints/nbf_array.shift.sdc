@@ -47,3 +47,19 @@ set_input_delay {*}$fab_outside -max 4000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 4000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# CROSSINGS
+# Every scan chain stays within one clock, so only functional data crosses
+# between the clocks in shift. The slave's request and holding registers
+# reach the core as in functional mode, with the same bound of one core
+# period.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# In shift the core flops take their scan inputs and the SRAM contents do
+# not matter, so nothing captures this data and hold is not checked here.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# The acknowledge, the read data and the core ready flag return to the
+# slave the same way, with the same bound.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# The slave's flops also take their scan inputs in shift, so hold is not
+# checked on these paths.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -5,6 +5,8 @@ open_stage $::env(IN_DB)
 set block [ord::get_db_block]
 set row_height 0.27
 set site_width 0.054
+set track_offset 0.012 ;# M4 and M5
+set track_pitch 0.048
 
 proc snap {value step} {
   expr {round($value / $step) * $step}
@@ -29,7 +31,7 @@ set tile_gap 5.0       ;# left tiles to the trunk, trunk to the notch edge
 set channel 10.0       ;# between the two right columns
 set pin_strip 5.4      ;# above tiles 6 and 7, for the force pins
 set edge 1.08          ;# die to core, so that the outer rails lie inside
-set snap_room 0.1      ;# place_macro moves pins onto tracks
+set snap_room 0.1      ;# tiles move onto rows and tracks
 
 set trunk_x0 [snap [expr {$edge + $tile_w + $tile_gap}] $site_width]
 set trunk_x1 [snap [expr {$trunk_x0 + $trunk_w}] $site_width]
@@ -54,23 +56,92 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Ports face the tooth and the short end faces the trunk. Tiles below a
 # tooth are R0 and tiles above it MX, and the left column mirrors both about
 # Y. Instance names keep the netlist's escapes.
+# Each slot gives the corner that the tile is pushed from, and the tile then
+# moves away from it onto the row grid, the site grid and the M5 tracks.
 set tile_slots [dict create \
-  0 [list $edge $edge MY] \
-  1 [list $edge [expr {$edge + $tile_h + $tooth_h}] R180] \
-  2 [list $edge [expr {$core_y1 - $snap_room - 2 * $tile_h - $tooth_h}] MY] \
-  3 [list $edge [expr {$core_y1 - $snap_room - $tile_h}] R180] \
-  4 [list $trunk_x1 $edge R0] \
-  5 [list [expr {$core_x1 - $snap_room - $tile_w}] $edge R0] \
-  6 [list $trunk_x1 $upper_y MX] \
-  7 [list [expr {$core_x1 - $snap_room - $tile_w}] $upper_y MX]]
+  0 [list $edge $edge MY 1 1] \
+  1 [list $edge [expr {$edge + $tile_h + $tooth_h}] R180 1 1] \
+  3 [list $edge [expr {$core_y1 - $snap_room - $tile_h}] R180 1 -1] \
+  2 [list $edge {} MY 1 -1] \
+  4 [list $trunk_x1 $edge R0 1 1] \
+  5 [list [expr {$core_x1 - $snap_room - $tile_w}] $edge R0 -1 1] \
+  6 [list $trunk_x1 $upper_y MX 1 1] \
+  7 [list [expr {$core_x1 - $snap_room - $tile_w}] $upper_y MX -1 1]]
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "nbf_tile"} {
-    continue
+proc snap_toward {value step direction} {
+  set units [expr {$value / $step}]
+  set units [expr {$direction > 0 ? ceil($units - 1e-6) : floor($units + 1e-6)}]
+  expr {$units * $step}
+}
+
+# The core grid's M6 straps of both nets alternate every 2.7 um from the
+# core's lower edge. Where a strap ran along a port edge, just outside it,
+# the router left shorts and spacing violations on M5 and M6 at tiles 1 and
+# 3. A port edge is therefore kept at least half that pitch from the next
+# strap outside the tile.
+set strap_pitch 2.7
+set strap_width 0.288
+
+proc port_edge_clear {edge_y side} {
+  global edge strap_pitch strap_width
+  set phase [expr {fmod($edge_y - $edge + 1e-6, $strap_pitch) - 1e-6}]
+  if {$side eq "top"} {
+    return [expr {$phase > $strap_width / 2 && $phase <= $strap_pitch / 2 + 1e-6}]
   }
-  regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile
-  lassign [dict get $tile_slots $tile] x y orientation
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  expr {$phase >= $strap_pitch / 2 - 1e-6 && $phase < $strap_pitch - $strap_width / 2}
+}
+
+# The tile's port pins must also land on the top's M5 tracks, which the site
+# grid meets every eighth site.
+set m5_offset [expr {round($track_offset * [$block getDbUnitsPerMicron])}]
+set m5_pitch [expr {round($track_pitch * [$block getDbUnitsPerMicron])}]
+
+proc port_on_track {inst} {
+  global m5_offset m5_pitch
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    return [expr {(([$box xMin] + [$box xMax]) / 2 - $m5_offset) % $m5_pitch == 0}]
+  }
+  error "[$inst getName] has no signal pins"
+}
+
+set tile_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nbf_tile"} {
+    regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile
+    dict set tile_insts $tile $inst
+  }
+}
+
+# Tile 2 hangs a tooth below tile 3, wherever that came to rest.
+set tile_y {}
+dict for {tile slot} $tile_slots {
+  set inst [dict get $tile_insts $tile]
+  lassign $slot x y orientation x_direction y_direction
+  if {$tile == 2} {
+    set y [expr {[dict get $tile_y 3] - $tooth_h - $tile_h}]
+  }
+  set side [expr {$orientation in {R0 MY} ? "top" : "bottom"}]
+  set y [snap_toward $y $row_height $y_direction]
+  while {![port_edge_clear [expr {$side eq "top" ? $y + $tile_h : $y}] $side]} {
+    set y [expr {$y + $y_direction * $row_height}]
+  }
+  dict set tile_y $tile $y
+  set x [snap_toward $x $site_width $x_direction]
+  for {set step 0} {$step < 8} {incr step} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    if {[port_on_track $inst]} {
+      break
+    }
+    set x [expr {$x + $x_direction * $site_width}]
+    $inst setPlacementStatus PLACED
+  }
+  if {![port_on_track $inst]} {
+    error "no site puts the pins of [$inst getName] on tracks"
+  }
 }
 
 # SRAMS
@@ -128,10 +199,26 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x 2 -halo_width_y 2 -row_min_width 5.4
 
+# NOTCH EDGES
+# The notch is held by an obstruction on every layer, which the imp_ and frc_
+# pins touch. The router counted a short and an end-of-line violation at each
+# of them, so the notch obstructions on the pin layers take no spacing. The
+# notch edges then behave like the straight edges of the die.
+set notch_obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$obstruction getInstance] eq "NULL" && [[$box getTechLayer] getName] in {M4 M5}
+      && abs([microns [$box xMin]] - $trunk_x1) < 1e-3 && abs([microns [$box yMin]] - $notch_y) < 1e-3} {
+    $obstruction setMinSpacing 0
+    incr notch_obstructions
+  }
+}
+if {$notch_obstructions != 2} {
+  error "found $notch_obstructions notch obstructions on M4 and M5, expected 2"
+}
+
 # PINS
 # Pins run in bus order along their edge, centred on routing tracks.
-set track_offset 0.012
-set track_pitch 0.048
 set pin_depth 0.5
 
 proc pin_line {ports layer edge at inward from to} {
@@ -184,7 +271,9 @@ puts $out [format "die area          %.1f" [expr {$die_w * $die_h - ($die_w - $t
 puts $out [format "core area         %.1f" [expr {($core_x1 - $edge) * ($core_y1 - $edge) - ($core_x1 - $trunk_x1 + $edge) * ($core_y1 - $notch_y + $edge)}]]
 puts $out [format "tile              %.3f x %.3f" $tile_w $tile_h]
 puts $out [format "trunk             x %.3f to %.3f" $trunk_x0 $trunk_x1]
-puts $out [format "teeth             L1 and L2 %.2f, R1 %.2f" $tooth_h [expr {$upper_y - $tile_h}]]
+puts $out [format "teeth             L1 %.2f, L2 %.2f, R1 %.2f" \
+  [expr {[dict get $tile_y 1] - [dict get $tile_y 0] - $tile_h}] \
+  [expr {[dict get $tile_y 3] - [dict get $tile_y 2] - $tile_h}] [expr {$upper_y - $tile_h}]]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -418,7 +418,46 @@ proc top_chain_check {} {
 }
 
 # PORT BUFFERS
+# Sign-off wants a buffer alone on the net of every switching port. The port
+# buffering step leaves out some ports, and setup repair had rebuilt the logic
+# at hld_valid, imp_empty and imp_last into gates. Ports without a buffer of
+# their own get one here, and all port buffers are then kept as they are
+# through every later repair.
 buffer_ports
+
+proc buffer_cell {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+set port_buffers {}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {core_clk fab_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  if {[llength $iterms] != 1 || ![buffer_cell [[lindex $iterms 0] getInst]]} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net
+    }
+    incr added
+    set iterms [[$bterm getNet] getITerms]
+  }
+  foreach iterm $iterms {
+    lappend port_buffers [$iterm getInst]
+  }
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+puts "port buffers: [llength $port_buffers] kept, $added added"
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density 0.6
