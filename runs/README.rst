@@ -16,6 +16,7 @@ R2  dddeeb7    nbf_array route    -28.7   -913.6  +1.8 FF   0          623     6
 R2  dddeeb7    nbf_array sign-off -46.5   --      -413      --         --      --
                (slack              (func)          (shift)
                only)
+R3  cb64938    nbf_array route    -6.5    -36.0   -6.2 FF   0          0       6,264.0 (own cells)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -27,3 +28,5 @@ Records
   run S1.
 * ``r2_top_route.rst``: the top's clock tree and routing, which left router
   violations and a setup miss.
+* ``r3_top_route_mended.rst``: notch-edge pins, tile snapping, shift
+  crossings and port buffers mended; the top routes with no violation.
