@@ -50,3 +50,14 @@ the same bench), and ``record`` needs a whole run with ``--record``.
 DRC covered 36 of the die's 128 windows, as the command samples large dies;
 45,876 markers fall in 8 rules that stock blocks also break, which it does
 not judge.
+
+S2 is the whole run again, ``signoff run signoff/nbf_tile.toml --record``,
+once the tile's design description named the SRAM macro that its in-place
+bench uses. It took 54 minutes on 6 cores and wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3246 s
+   PASS  ir           2 of 2 items passed, 3252 s
+   SIGNOFF PASS nbf_tile: 26 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record

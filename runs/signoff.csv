@@ -1,0 +1,15 @@
+name,figure,value
+nbf_tile,bench_import_atoms_per_kcycle,1000
+nbf_tile,bench_pair_forces_per_kcycle,8000
+nbf_tile,cell_area_um2,9491.24
+nbf_tile,core_area_um2,11880
+nbf_tile,die_area_um2,12214.4
+nbf_tile,excepted_endpoints,0
+nbf_tile,exceptions,4
+nbf_tile,hold_slack_ns,0.010116
+nbf_tile,period_ns,0.68
+nbf_tile,power_mw,8.51987
+nbf_tile,setup_slack_ns,0.010405
+nbf_tile,synth_cells,40878
+nbf_tile,timed_endpoints,50340
+nbf_tile,wire_length_um,257856
