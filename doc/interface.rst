@@ -55,20 +55,32 @@ Import port
 A job is a run of beats that ends with ``imp_last``. A beat with
 ``imp_empty`` (which is only read with ``imp_last``) is an empty job: it
 carries no atom and its data is ignored. Beats are accepted in order into the
-writer's import buffer. ``imp_ready`` is low while ``CTRL.enable`` is 0, while
-the writer's buffer is full and the streamer has not released the other, and
-in reset. Each accepted beat is broadcast exactly once.
+writer's import buffer through a two-entry port register, so that every
+import input reaches only registers next to its pin. ``imp_ready`` comes from
+a register: it is high in a cycle when, after the edge before, one entry of
+the port register is free and ``CTRL.enable`` is 1. It is low while
+``CTRL.enable`` is 0, while both entries are held because the writer's buffer
+is full and the streamer has not released the other, and in reset. A beat
+taken while ``imp_ready`` is high is never lost, and the port passes one beat
+per cycle while the writer takes them. Each accepted beat is broadcast
+exactly once.
 
 Home load port
 ~~~~~~~~~~~~~~
 
 Home sets are written as 128 words each, for atom 0 to 63 the record and then
-the mask. The home buffer holds two sets. ``hld_ready`` is low while
-``CTRL.enable`` is 0, while both halves of the buffer hold sets not yet
-loaded into the tiles, while the home loader reads the buffer (it owns the
-SRAM for the 128 cycles of a bank load), and in reset. A word written to a
-half is never lost to the loader: the loader reads a half only when all 128
-words of its set are in.
+the mask. The home buffer holds two sets, and a two-entry port register in
+front of it holds up to two more words, so that every home input reaches only
+registers next to its pin. ``hld_ready`` comes from a register: it is high
+in a cycle when, after the edge before, one entry of the port register is
+free and ``CTRL.enable`` is 1. The port register passes words on only while
+the buffer can take them, that is not while both halves of the buffer hold
+sets not yet loaded into the tiles nor while the home loader reads the buffer
+(it owns the SRAM for the 128 cycles of a bank load); so ``hld_ready`` may
+stay high for up to two words in those cycles and then falls. It is low while
+``CTRL.enable`` is 0, while both entries are held, and in reset. A word
+written to a half is never lost to the loader: the loader reads a half only
+when all 128 words of its set are in.
 
 Force port
 ~~~~~~~~~~
@@ -119,7 +131,7 @@ address    name      type fields
 ========== ========= ==== =======================================================
 
 All core registers reset to 0 on a core reset. The array is idle when the
-import buffers are empty, no job is open at the streamer, no bank load is in
+import port register and the import buffers are empty, no job is open at the streamer, no bank load is in
 progress, and every started job has been unloaded.
 
 Table writes: words 0 to 2 of a segment go to holding registers, and a write
@@ -187,7 +199,8 @@ Ordering at shared resources
 resource                      outcome
 ============================= ===============================================
 home buffer: port write and   the loader owns the SRAM for a whole bank load
-loader read                   and ``hld_ready`` is low meanwhile; a half is
+loader read                   and the port register holds the words that
+                              arrive meanwhile; a half is
                               written only while it is free, and read only
                               when its set is complete
 import buffer: fill and       the writer and the streamer always use

@@ -220,9 +220,14 @@ Top (``nbf_array``)
   that loads a tile's ``tbl_index`` register to the edge at which the tile's
   input register takes the coefficients is exactly 7 cycles, so the tile
   needs no valid on the way back.
+- Import and home load port registers: two entries each, so that every
+  import and home input reaches only registers next to its pin, and the
+  port's ready comes from a register. Each passes one beat per cycle.
 - Home load port, home buffer (two sets of 128 words) and the home loader,
   which drives the home bus.
 - Force unloader, force buffer (four jobs of 64 records) and force port.
+  The port's output register is a plain register with a load enable, so
+  ``frc_ready`` reaches no clock gate.
 - Stall collector: the OR of every tile's ``pq_stall``, registered once; the
   streamer issues no buffer read at an edge while that register is set.
 - Register block on ``core_clk`` (control, status, coarse cutoff, 1/rc^2,

@@ -54,6 +54,15 @@ module nbf_array #(
   logic         stream_last;
   logic [127:0] stream_data;
   logic         stream_idle;
+  logic         import_valid;
+  logic         import_ready;
+  logic         import_last;
+  logic         import_empty;
+  logic [127:0] import_data;
+  logic         import_port_empty;
+  logic         home_word_valid;
+  logic         home_word_ready;
+  logic [127:0] home_word;
   logic         job_start;
   logic         load_done;
   logic         load_bank;
@@ -147,17 +156,33 @@ module nbf_array #(
     .stall    (stall)
   );
 
+  nbf_input_port #(
+    .WIDTH (130)
+  ) u_imp_port (
+    .clk        (core_clk),
+    .port_rst_n (port_rst_n),
+    .scan_mode  (scan_mode),
+    .cfg_enable (cfg_enable),
+    .in_valid   (imp_valid),
+    .in_ready   (imp_ready),
+    .in_data    ({imp_empty, imp_last, imp_data}),
+    .out_valid  (import_valid),
+    .out_ready  (import_ready),
+    .out_data   ({import_empty, import_last, import_data}),
+    .empty      (import_port_empty)
+  );
+
   nbf_streamer u_streamer (
     .clk        (core_clk),
     .rst_n      (logic_rst_n),
     .port_rst_n (port_rst_n),
     .scan_mode  (scan_mode),
     .cfg_enable (cfg_enable),
-    .imp_valid  (imp_valid),
-    .imp_ready  (imp_ready),
-    .imp_last   (imp_last),
-    .imp_empty  (imp_empty),
-    .imp_data   (imp_data),
+    .imp_valid  (import_valid),
+    .imp_ready  (import_ready),
+    .imp_last   (import_last),
+    .imp_empty  (import_empty),
+    .imp_data   (import_data),
     .stall      (stall),
     .load_done  (load_done),
     .load_bank  (load_bank),
@@ -184,6 +209,22 @@ module nbf_array #(
   );
 
   // HOME LOAD
+  nbf_input_port #(
+    .WIDTH (128)
+  ) u_hld_port (
+    .clk        (core_clk),
+    .port_rst_n (port_rst_n),
+    .scan_mode  (scan_mode),
+    .cfg_enable (cfg_enable),
+    .in_valid   (hld_valid),
+    .in_ready   (hld_ready),
+    .in_data    (hld_data),
+    .out_valid  (home_word_valid),
+    .out_ready  (home_word_ready),
+    .out_data   (home_word),
+    .empty      ()
+  );
+
   nbf_home_loader #(
     .NUM_TILES (NUM_TILES)
   ) u_home (
@@ -192,9 +233,9 @@ module nbf_array #(
     .port_rst_n  (port_rst_n),
     .scan_mode   (scan_mode),
     .cfg_enable  (cfg_enable),
-    .hld_valid   (hld_valid),
-    .hld_ready   (hld_ready),
-    .hld_data    (hld_data),
+    .hld_valid   (home_word_valid),
+    .hld_ready   (home_word_ready),
+    .hld_data    (home_word),
     .unload_done (unload_done),
     .unload_bank (unload_bank),
     .load_done   (load_done),
@@ -283,7 +324,7 @@ module nbf_array #(
       array_idle_q <= 1'b0;
     end else begin
       jobs_open <= jobs_open + 2'(job_start) - 2'(unload_done);
-      array_idle_q <= stream_idle && !bcast_busy && !loader_busy && !home_bus_busy && !unload_busy && !table_busy && jobs_open == '0;
+      array_idle_q <= import_port_empty && stream_idle && !bcast_busy && !loader_busy && !home_bus_busy && !unload_busy && !table_busy && jobs_open == '0;
     end
   end
 

@@ -25,7 +25,6 @@ module nbf_force_port (
   logic         frc_valid_q;
   logic [115:0] frc_data_q;
   logic [127:0] ram_data;
-  logic         out_clk;
 
   logic [2:0]   stored_jobs;
   logic         issue;
@@ -113,15 +112,13 @@ module nbf_force_port (
   end
 
   // OUTPUT REGISTER
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_mode),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    frc_data_q <= fifo_data[fifo_head];
+  // frc_ready takes part in pop, so the register holds its data by a
+  // multiplexer rather than a clock gate: a port input then reaches only
+  // register inputs.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      frc_data_q <= fifo_data[fifo_head];
+    end
   end
 
   always_ff @(posedge clk) begin
