@@ -6,6 +6,11 @@ SYNTH_INPUTS := tools/synth.tcl
 PNR_COMMAND := PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_init -no_splash -exit
 PNR_INPUTS := tools/pnr_hooks.tcl
 
+# SIMULATION
+# Four-state compile and run of a file list; exits 1 on $error or a failed
+# assertion.
+SIM_COMMAND := poppy sim
+
 include tools/equiv.mk
 
 # VERSIONS
