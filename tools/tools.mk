@@ -8,8 +8,10 @@ PNR_INPUTS := tools/pnr_hooks.tcl
 
 # SIMULATION
 # Four-state compile and run of a file list; exits 1 on $error or a failed
-# assertion.
-SIM_COMMAND := poppy sim
+# assertion. Four threads keep it to its share of the machine, and netlists
+# run with the cell models' specify blocks off.
+SIM_COMMAND := poppy sim --threads 4 --build-threads 4
+SIM_NETLIST_OPTIONS := -nospecify
 
 include tools/equiv.mk
 
