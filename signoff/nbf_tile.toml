@@ -42,5 +42,5 @@ reason = "scan flops are swapped in and chains stitched by the layout flow"
 
 [files]
 synth = "build/nbf_tile/synth/nbf_tile.v"
-def = "build/nbf_tile/route/nbf_tile.def"
+def = "build/nbf_tile/eco/nbf_tile.def"
 gds = "build/nbf_tile/gds/nbf_tile.gds"
