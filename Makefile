@@ -7,7 +7,7 @@ include tools/tools.mk
 BUILD := build
 KIT := $(FLOW_HOME)/platforms/asap7
 LEVEL ?= nbf_tile
-VIEWS_FROM ?= route
+VIEWS_FROM ?=
 
 # The build folder may be a link into a cache that is not there yet.
 $(shell [ -d $(BUILD) ] || mkdir -p "$$(readlink $(BUILD) || echo $(BUILD))")
@@ -63,13 +63,15 @@ $(foreach stage,$(call stages,$(1)),$(eval $(call pnr_rule,$(1),$(stage),$(previ
 endef
 
 # Views are written in one session for each corner.
+# Views come from the last stage unless VIEWS_FROM names another.
+views_from = $(or $(VIEWS_FROM),$(lastword synth $(call stages,$(1))))
 define views_rule
 .PHONY: $(1)-views
-$(1)-views: $(1)-$(VIEWS_FROM)
-	@scripts/run_stage $(BUILD)/$(1)/views $(BUILD)/$(1)/$(VIEWS_FROM)/$(1).odb \
+$(1)-views: $(1)-$(call views_from,$(1))
+	@scripts/run_stage $(BUILD)/$(1)/views $(BUILD)/$(1)/$(call views_from,$(1))/$(1).odb \
 	  flow/$(1)/views.tcl flow/common/session.tcl $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
 	  bash -c '$(foreach corner,SS TT FF,$(call level_env,$(1),views) CORNER=$(corner) \
-	  IN_DB=$(BUILD)/$(1)/$(VIEWS_FROM)/$(1).odb $(PNR_COMMAND) flow/$(1)/views.tcl &&) true'
+	  IN_DB=$(BUILD)/$(1)/$(call views_from,$(1))/$(1).odb $(PNR_COMMAND) flow/$(1)/views.tcl &&) true'
 endef
 
 LEVELS := nbf_tile nbf_array
@@ -114,7 +116,15 @@ help:
 	@echo "make doc-picture          the README's picture of the top, doc/images/nbf_array.png"
 	@echo "make clean LEVEL=NAME     remove build/NAME"
 	@echo "make tool-versions        versions of the tools in tools/"
+	@echo "make LEVEL-scan-shift     shift a known sequence through every scan chain of the routed netlist"
+	@echo "make nbf_tile-reset-x     tile control outputs after a reset from X; NETLIST=1 for the routed netlist"
+	@echo "make nbf_array-reset-x    the same for the top and every tile in it; NETLIST=1 too"
+	@echo "make nbf_array-latency    broadcast (6) and table (7) spine latencies at every tile; NETLIST=1 too"
+	@echo "make nbf_array-flat-timing"
+	@echo "                          setup, hold and core_clk skew across both routed levels at SS and FF"
+	@echo "make vt-mix               SLVT share of each level's routed netlist and of the whole"
 	@echo "make ci                   every check that CI runs (scripts/ci.sh)"
+	@echo "make signoff              every level to GDS, the sign-off command on each, and our own checks"
 	@echo "A stage runs again when the content of its inputs or its command changes."
 	@echo "Results, logs and run times are in build/LEVEL/STAGE."
 
@@ -153,10 +163,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
-# CONTINUOUS INTEGRATION
-.PHONY: ci
+# OWN CHECKS
+# Scan shift, control outputs after reset, spine latencies, flat timing
+# across both levels and the Vt mix.
+include mk/scan_shift.mk mk/sim_checks.mk mk/flat_timing.mk mk/vt_mix.mk
+
+# CONTINUOUS INTEGRATION AND SIGN-OFF
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
 
 # GDS
 # The last stage's DEF is streamed with the kit's layer map and cell layouts,

@@ -3,33 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # A placed or routed stage must not end with negative slack unless
 # signoff/pending lists the level's slack as open.
 slack_held() {
   local level=$1
   local summary
-  summary=$(ls -t build/$level/{route,cts,place}/summary.txt 2>/dev/null | head -n 1)
+  summary=$(ls -t build/$level/{eco,route,cts,place}/summary.txt 2>/dev/null | head -n 1)
   if [ -z "$summary" ]; then
     echo "no summary of a placed stage for $level"
     return 1
@@ -53,7 +35,7 @@ step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
 
 # FUNCTION
-step array-function signoff run signoff/nbf_array.toml --only lock,design,bench,mutants --out build/ci/array-function
+step array-function signoff run signoff/nbf_array.toml --only lock,design,bench,mutants,coverage --out build/ci/array-function
 step tile-function signoff run signoff/nbf_tile.toml --only lock,design,bench --out build/ci/tile-function
 
 # FLOW AT FULL SIZE
@@ -67,6 +49,16 @@ step array-equiv make nbf_array-equiv
 step tile-targets make nbf_tile-check
 step array-targets make nbf_array-check
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# OWN CHECKS
+step tile-reset-x make nbf_tile-reset-x
+step array-reset-x make nbf_array-reset-x
+step array-latency make nbf_array-latency
+step tile-reset-x-netlist make nbf_tile-reset-x NETLIST=1
+step array-reset-x-netlist make nbf_array-reset-x NETLIST=1
+step array-latency-netlist make nbf_array-latency NETLIST=1
+step tile-scan-shift make nbf_tile-scan-shift
+step array-scan-shift make nbf_array-scan-shift
+step vt-mix make vt-mix
+open_step flat-timing flat_timing make nbf_array-flat-timing
+
+summary
