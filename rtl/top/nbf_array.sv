@@ -156,7 +156,7 @@ module nbf_array #(
     .stall    (stall)
   );
 
-  nbf_input_port #(
+  nbf_port_register #(
     .WIDTH (130)
   ) u_imp_port (
     .clk        (core_clk),
@@ -209,7 +209,7 @@ module nbf_array #(
   );
 
   // HOME LOAD
-  nbf_input_port #(
+  nbf_port_register #(
     .WIDTH (128)
   ) u_hld_port (
     .clk        (core_clk),

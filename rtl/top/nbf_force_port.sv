@@ -22,8 +22,7 @@ module nbf_force_port (
   logic [1:0]   fifo_head;
   logic [1:0]   fifo_tail;
   logic [2:0]   fifo_count;
-  logic         frc_valid_q;
-  logic [115:0] frc_data_q;
+  logic         out_ready;
   logic [127:0] ram_data;
 
   logic [2:0]   stored_jobs;
@@ -74,7 +73,7 @@ module nbf_force_port (
 
   // SKID FIFO
   assign push = read_q;
-  assign pop = fifo_count != '0 && (!frc_valid_q || frc_ready);
+  assign pop = fifo_count != '0 && out_ready;
 
   for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
     logic entry_clk;
@@ -112,26 +111,20 @@ module nbf_force_port (
   end
 
   // OUTPUT REGISTER
-  // frc_ready takes part in pop, so the register holds its data by a
-  // multiplexer rather than a clock gate: a port input then reaches only
-  // register inputs.
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      frc_data_q <= fifo_data[fifo_head];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      frc_valid_q <= 1'b0;
-    end else if (pop) begin
-      frc_valid_q <= 1'b1;
-    end else if (frc_ready) begin
-      frc_valid_q <= 1'b0;
-    end
-  end
-
-  assign frc_valid = frc_valid_q;
-  assign frc_data = frc_data_q;
+  // frc_ready moves only the output register's pointers and count, so it
+  // reaches no data register and no clock gate.
+  nbf_port_register #(.WIDTH(116)) u_out_port (
+    .clk        (clk),
+    .port_rst_n (port_rst_n),
+    .scan_mode  (scan_mode),
+    .cfg_enable (1'b1),
+    .in_valid   (fifo_count != '0),
+    .in_ready   (out_ready),
+    .in_data    (fifo_data[fifo_head]),
+    .out_valid  (frc_valid),
+    .out_ready  (frc_ready),
+    .out_data   (frc_data),
+    .empty      ()
+  );
 
 endmodule

@@ -1,12 +1,12 @@
-// Input port register: two entries between a valid/ready port and the unit
-// behind it, so that the port's inputs reach only registers.
+// Two-entry port register between a valid/ready port and the logic on its other side.
 //
-// The port's ready comes from a register that is high while an entry is free
-// after the edge. The free entry takes the port's data at every edge while
-// ready is high, so no clock gate enable and no SRAM input depends on a port
-// input; the valid input only moves the write pointer and the count. With one
-// entry held and one taken each cycle, the port passes a beat every cycle.
-module nbf_input_port #(
+// The ready toward the writer comes from a register that is high while an
+// entry is free after the edge. The free entry takes the writer's data at
+// every edge while ready is high, so no clock gate enable and no data
+// register depends on the writer's valid or the reader's ready; these move
+// only the pointers and the count. With one entry held and one taken each
+// cycle, the register passes a beat every cycle.
+module nbf_port_register #(
   parameter int WIDTH = 128
 ) (
   input  logic             clk,
@@ -29,12 +29,16 @@ module nbf_input_port #(
 
   logic       put;
   logic       take;
-  logic [1:0] count_next;
+  logic       ready_next;
   logic [1:0][WIDTH-1:0] entry_data;
 
   assign put = in_valid && in_ready_q;
   assign take = count != 2'd0 && out_ready;
-  assign count_next = count + 2'(put) - 2'(take);
+
+  // Ready and count are decoded from put and take rather than summed, so
+  // that the valid input passes two gates to its registers and no adder.
+  // A full register has ready low, so put and a count of 2 never meet.
+  assign ready_next = cfg_enable && (take || count == 2'd0 || (count == 2'd1 && !put));
 
   // ENTRIES
   for (genvar k = 0; k < 2; k++) begin : g_entry
@@ -71,8 +75,12 @@ module nbf_input_port #(
       if (take) begin
         read_pointer <= !read_pointer;
       end
-      count <= count_next;
-      in_ready_q <= cfg_enable && count_next != 2'd2;
+      if (put && !take) begin
+        count <= count + 2'd1;
+      end else if (take && !put) begin
+        count <= count - 2'd1;
+      end
+      in_ready_q <= ready_next;
     end
   end
 
