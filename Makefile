@@ -53,7 +53,7 @@ define pnr_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(1)-$(3)
 	@scripts/run_stage $(BUILD)/$(1)/$(2) $(lastword $(subst =, ,$(call stage_input,$(1),$(3)))) \
-	  flow/$(1)/$(2).tcl flow/common/session.tcl $(wildcard scripts/scan_*.tcl) $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
+	  flow/$(1)/$(2).tcl flow/common/session.tcl $(wildcard flow/common/$(2).tcl scripts/scan_*.tcl) $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
 	  $(call level_env,$(1),$(2)) $(call stage_input,$(1),$(3)) $(PNR_COMMAND) flow/$(1)/$(2).tcl
 endef
 
@@ -205,11 +205,11 @@ gds: $(LEVEL)-gds
 # SPINE REPORT
 # Slack and wire of the broadcast and table paths to each tile of the routed
 # top. SPINE_DEF, SPINE_SPEF and SPINE_DIR point it at other files.
-SPINE_DIR ?= $(BUILD)/nbf_array/route
-SPINE_DEF ?= $(BUILD)/nbf_array/route/nbf_array.def
-SPINE_SPEF ?= $(BUILD)/nbf_array/route/nbf_array.spef
+SPINE_DIR ?= $(BUILD)/nbf_array/$(call last_stage,nbf_array)
+SPINE_DEF ?= $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.def
+SPINE_SPEF ?= $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.spef
 .PHONY: nbf_array-spine
-nbf_array-spine: nbf_array-route
+nbf_array-spine: nbf_array-$(call last_stage,nbf_array)
 	@mkdir -p $(SPINE_DIR)
 	@LEVEL=nbf_array STAGE_DIR=$(SPINE_DIR) DEF=$(SPINE_DEF) SPEF=$(SPINE_SPEF) OUT=$(SPINE_DIR)/spine_report.rst \
 	  MACRO_LIBS_SS="$(MACRO_LIBS_SS_nbf_array)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_nbf_array)" \

@@ -38,10 +38,12 @@ stage_time global_route $start
 # Slew and load were repaired at placement. A second repair_design here
 # buffered 16,800 nets that cross the tiles for sharper edges, which no
 # limit asks for, so only timing is repaired.
+# The 10 ps of setup margin covers the few picoseconds by which the router
+# reads port paths better than sign-off timing.
 set start [clock seconds]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -1,81 +1,22 @@
 source flow/common/session.tcl
 
-# TWO CORNERS
-define_corners SS FF
-read_db $::env(IN_DB)
-foreach corner {SS FF} {
-  foreach file [kit_liberty $corner] {
-    read_liberty -corner $corner $file
-  }
-}
-
 # FUNCTIONAL VIEW
 # The flow's constraints leave scan_en and scan_mode free. Held by case
 # analysis, as in sign-off, the full adders of the force pipe whose inputs
 # share one signal are timed as switching together and read up to 15 ps
 # faster at FF, so a few ends that met hold at the route stage miss it here.
 # They are repaired on the routed wires in this view.
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-set_wire_values
-set_dont_use $kit_dont_use
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
+set eco_sdc constraints/$level.func.sdc
 
-proc report_slack {label} {
-  global stage_dir
-  set out [open $stage_dir/slack.txt a]
-  foreach corner {SS FF} {
-    puts $out [format "%s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $corner \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-  }
-  close $out
-}
-
-file delete $stage_dir/slack.txt
-extract_parasitics -for_timing
-report_slack "routed, func"
-report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $stage_dir/hold_FF_before.rpt
-
-# HOLD REPAIR
-# Fillers leave no free site, so they come out for the repair and go back
-# after it. The global routes are made again, so that the new buffers get
-# routes next to the wires that stay.
-remove_fillers
-set_routing_layers -signal M2-M5
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route
-global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-detailed_placement
-global_route -end_incremental
-check_placement
-
-# DETAILED ROUTE
-set fillers {}
+set eco_signal_layers M2-M5
+set eco_layer_adjustment 0.25
+set eco_bottom_layer M2
+set eco_top_layer M5
+set eco_fillers {}
 foreach flavor {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavor
+    lappend eco_fillers ${cell}_ASAP7_75t_$flavor
   }
 }
-filler_placement $fillers
-global_connect
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
-  -output_drc $stage_dir/route_drc.rpt -droute_time_limit 2700
-drt::check_drc -output_file $stage_dir/drc.rpt
-check_wiring
-save_stage
 
-# ROUTED TIMING
-extract_parasitics -for_timing
-report_slack "after repair, func"
-foreach corner {SS FF} {
-  report_checks -path_delay max -scenes $corner -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $stage_dir/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $stage_dir/hold_$corner.rpt
-}
-
-report_stage
+source flow/common/eco.tcl
