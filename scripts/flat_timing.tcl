@@ -113,20 +113,39 @@ if {[llength $unannotated] > $::env(UNANNOTATED_LIMIT)} {
 }
 
 # CONSTRAINTS
-# The SDC carries the clock uncertainty and the 5% derates of sign-off. Its
-# port budgets count from the mean clock arrival, which is measured over
-# the registers of both levels here.
+# The SDC carries the clock uncertainty and the 5% derates of sign-off.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # SLACK
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set setup_violators [sta::endpoint_violation_count max]
-set hold_wns [worst_slack -min]
-set hold_tns [total_negative_slack -min]
-set hold_violators [sta::endpoint_violation_count min]
+# Only paths between registers and macro pins are judged here. The port
+# budgets count from the mean clock arrival, which in a flat session is
+# taken over the tiles' registers too and moves the reference register and
+# its shared clock path, so port paths are reported but left to the
+# sign-off command at the top, which times them against its own registers.
+proc internal_slack {delay} {
+  set paths [find_timing_paths -path_delay $delay -from [all_registers] -to [all_registers] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -from [all_registers] -to [all_registers] \
+    -group_path_count 1 -endpoint_path_count 1] {
+    lappend worst [get_property $path slack]
+  }
+  if {![llength $worst]} {
+    error "flat timing: no $delay path between registers"
+  }
+  set worst [tcl::mathfunc::min {*}$worst]
+  set total 0.0
+  foreach path $paths {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  list $worst $total [llength $paths]
+}
+lassign [internal_slack max] setup_wns setup_tns setup_violators
+lassign [internal_slack min] hold_wns hold_tns hold_violators
+set port_setup_wns [worst_slack -max]
+set port_hold_wns [worst_slack -min]
 if {$setup_wns < 0} {
   lappend failures [format "setup slack %.1f ps on %d endpoints" $setup_wns $setup_violators]
 }
@@ -223,6 +242,7 @@ puts $out ""
 puts $out [format "%-6s %10s %12s %10s" check "WNS ps" "TNS ps" violators]
 puts $out [format "%-6s %10.1f %12.1f %10d" setup $setup_wns $setup_tns $setup_violators]
 puts $out [format "%-6s %10.1f %12.1f %10d" hold $hold_wns $hold_tns $hold_violators]
+puts $out [format "with ports, not judged: setup %.1f ps, hold %.1f ps" $port_setup_wns $port_hold_wns]
 puts $out ""
 puts $out "core_clk arrival at the register clock pins, ps"
 puts $out [format "%-18s %9s %8s %8s %8s" level registers earliest latest spread]
