@@ -59,6 +59,7 @@ step array-latency-netlist make nbf_array-latency NETLIST=1
 step tile-scan-shift make nbf_tile-scan-shift
 step array-scan-shift make nbf_array-scan-shift
 step vt-mix make vt-mix
+step bumps-current bash -c 'python3 scripts/power_sources.py build/nbf_array/pdn/bumps.tsv --out build/ci/bumps.toml && cmp build/ci/bumps.toml signoff/nbf_array.bumps.toml'
 open_step flat-timing flat_timing make nbf_array-flat-timing
 
 summary

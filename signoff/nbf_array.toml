@@ -1,4 +1,4 @@
-include = "signoff/nbf_array.limits.toml"
+include = ["signoff/nbf_array.limits.toml", "signoff/nbf_array.bumps.toml"]
 design = "designs/nbf_array.json"
 
 [[mode]]
@@ -16,3 +16,41 @@ name = "fakeram_256x128"
 name = "nbf_tile"
 lef = "build/nbf_tile/views/nbf_tile.lef"
 lib = { slow = "build/nbf_tile/views/nbf_tile_ss.lib", typical = "build/nbf_tile/views/nbf_tile_tt.lib", fast = "build/nbf_tile/views/nbf_tile_ff.lib" }
+
+# Scan flops are swapped in and stitched after the floorplan, so the RTL has
+# the scan ports but no chains.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# The kit's SRAM view gives only a clock-pin energy, so each SRAM adds the
+# 5 mW that the specification assumes for a table SRAM, above the 4 mW of a
+# buffer SRAM. IR figures at the top are estimates for that reason.
+[power]
+macro_mw.fakeram_256x128 = 5.0
+
+# CLOCK CROSSINGS
+# The AHB slave on fab_clk reaches the register block on core_clk by a
+# four-phase handshake. Only the request, the acknowledge and the core ready
+# flag cross through synchronizers; everything else is held while they move.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ahb_slave.req_q", "u_host.u_regs.ack_q", "u_host.u_regs.armed"]
+reason = "request, acknowledge and core ready flag of the handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb_slave.hold_addr", "u_host.u_ahb_slave.hold_write", "u_host.u_ahb_slave.hold_wdata"]
+reason = "held from before the request rises until the acknowledge is seen; the core acts on them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_regs.rsp_rdata", "u_host.u_regs.rsp_error"]
+reason = "held from before the acknowledge rises until the next request; the slave takes them only after its synchronized acknowledge"
+
+[files]
+synth = "build/nbf_array/synth/nbf_array.v"
+def = "build/nbf_array/eco/nbf_array.def"
+gds = "build/nbf_array/gds/nbf_array.gds"
