@@ -1,6 +1,10 @@
 include = ["signoff/nbf_array.limits.toml", "signoff/nbf_array.bumps.toml"]
 design = "designs/nbf_array.json"
 
+# The top holds eight tiles and twelve SRAMs, so its tools get twice the
+# usual time.
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nbf_array.func.sdc"]
