@@ -141,6 +141,18 @@ def difference_for(inv_rc2, cutoff, rng, index, fraction, high_bits=0, keep_orde
     return solve_r2(low, high, cutoff, rng, keep_order)
 
 
+def step_difference(inv_rc2, cutoff, rng, index, fraction):
+    # a difference whose product lies less than 2^11 above the start of step T, or None where none does
+    start = index << 39 | fraction << 29
+    r2 = -(-start // inv_rc2)
+    if r2 * inv_rc2 >= start + (1 << 11):
+        return None
+    try:
+        return solve_r2(r2, r2 + 1, cutoff, rng)
+    except ValueError:
+        return None
+
+
 # CASE BUILDER
 
 class CaseBuilder:
@@ -675,6 +687,28 @@ def build_small():
     return case
 
 
+def build_carries():
+    # Every product r2 x INV_RC2 sits less than 2^11 above a step of T on the steep segments 200 and
+    # 201, so a carry of 2^11 or more lost in the product moves T and the force. The carries that
+    # occur depend on the bits of INV_RC2, here the workload's.
+    case = CaseBuilder("carries", 7007, cutoff=65535, inv_rc2=39094, segments=256, table=edges_table())
+    rng = case.rng
+    homes = case.grid_homes(0x48000)
+    atoms = []
+    intended = {}
+    for slot in range(model.HOME_ATOMS):
+        atom, mask = homes[slot]
+        homes[slot] = (atom._replace(q=-2048, a=4095, b=4095), mask)
+        for _ in range(2):
+            offset = None
+            while offset is None:
+                offset = step_difference(case.inv_rc2, case.cutoff, rng, rng.choice((200, 201)), rng.randrange(1024))
+            intended[len(atoms)] = [slot]
+            atoms.append(case.near(homes[slot][0], offset, "CL", q=-2048, a=4095, b=4095))
+    case.add_job(homes, atoms, intended)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "edges": build_edges,
@@ -682,6 +716,7 @@ BUILDERS = {
     "one_match": build_one_match,
     "jobs300": build_jobs300,
     "small": build_small,
+    "carries": build_carries,
 }
 
 

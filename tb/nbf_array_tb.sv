@@ -723,6 +723,27 @@ module nbf_array_tb;
     wait_idle($sformatf("after case %s", name));
   endtask
 
+  // Another case after the last without a reset, so its first job takes the bank after the last
+  // job. Only the table segments that differ are written again.
+  logic [127:0] table_before [0:255];
+
+  task automatic run_next_case(input string name);
+    int segments_before;
+    table_before = table_mem;
+    segments_before = segment_count;
+    set_enable(1'b0);
+    wait_idle($sformatf("before case %s", name));
+    load_case(name);
+    for (int segment = 0; segment < segment_count; segment++)
+      if (segment >= segments_before || table_mem[segment] !== table_before[segment])
+        load_table(segment, 1);
+    configure();
+    set_enable(1'b1);
+    start_stream(0, job_count);
+    wait_stream(name);
+    wait_idle($sformatf("after case %s", name));
+  endtask
+
   // RATES
   // A job with more pairs than eight per atom keeps the tiles busier than the stream, so the
   // tiles set its pace. Other jobs run at the import rate.
@@ -845,6 +866,7 @@ module nbf_array_tb;
     hld_gap = 10;
     frc_gap = 20;
     run_case("edges");
+    run_next_case("carries");
   endtask
 
   // A table word write is pending when the core reset starts: ERROR leaves the word as it was.
