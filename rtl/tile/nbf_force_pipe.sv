@@ -108,6 +108,16 @@ module nbf_force_pipe
   assign force_bank = tag[LATENCY][3];
   assign force_slot = tag[LATENCY][2:0];
 
+  // A simulation that starts from random values has rst_n high before the
+  // first reset, so the checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // DIFFERENCE AND MAGNITUDE
   // Only the low 17 bits of the 24-bit wrapped difference are kept, since the match unit
   // passes no pair beyond 65535 units on any axis.
@@ -123,7 +133,7 @@ module nbf_force_pipe
     assign backward[axis] = imp_pos[24*axis +: DIFF_W] - home_pos[24*axis +: DIFF_W];
     assign wrapped        = home_pos[24*axis +: 24] - imp_pos[24*axis +: 24];
 
-    a_within_cutoff : assert property (@(posedge clk) disable iff (!rst_n)
+    a_within_cutoff : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       pair_valid |-> $signed(wrapped) >= -65535 && $signed(wrapped) <= 65535);
   end
 

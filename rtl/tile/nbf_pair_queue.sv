@@ -82,8 +82,18 @@ module nbf_pair_queue
   end
 
   // OVERFLOW CHECK
+  // A simulation that starts from random values has rst_n high before the
+  // first reset, so the checks wait for one.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && capture) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && capture) begin
       assert (count != 6'(DEPTH)) else $error("pair queue written while full");
     end
   end

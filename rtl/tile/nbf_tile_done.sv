@@ -26,6 +26,16 @@ module nbf_tile_done
   logic [BANKS-1:0][COUNT_W-1:0]  pending;
   logic [BANKS-1:0]               end_seen;
 
+  // A simulation that starts from random values has rst_n high before the
+  // first reset, so the checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // EVENT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,7 +95,7 @@ module nbf_tile_done
 
     // UNDERFLOW CHECK
     always_ff @(posedge clk) begin
-      if (rst_n && retiring && !adding) begin
+      if (rst_n && reset_seen && retiring && !adding) begin
         assert (pending[bank] != '0) else $error("pair retired with none outstanding in bank %0d", bank);
       end
     end
