@@ -22,9 +22,10 @@ lef = "build/nbf_tile/views/nbf_tile.lef"
 lib = { slow = "build/nbf_tile/views/nbf_tile_ss.lib", typical = "build/nbf_tile/views/nbf_tile_tt.lib", fast = "build/nbf_tile/views/nbf_tile_ff.lib" }
 
 # Scan flops are swapped in and stitched after the floorplan, so the RTL has
-# the scan ports but no chains.
+# the scan ports but no chains. The RTL ties the tiles' scan inputs to 0 and
+# the stitcher joins them to the top's chains, so they are held at 0 too.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "g_tile*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
@@ -34,6 +35,13 @@ reason = "scan flops are swapped in and chains stitched by the layout flow"
 # buffer SRAM. IR figures at the top are estimates for that reason.
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# The slave answers IDLE and BUSY alike, with OKAY and no wait, so it reads
+# only the bit that marks a transfer.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY are answered alike; htrans[1] alone marks a NONSEQ or SEQ transfer"
 
 # CLOCK CROSSINGS
 # The AHB slave on fab_clk reaches the register block on core_clk by a
