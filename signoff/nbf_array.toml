@@ -19,6 +19,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "nbf_tile"
 lef = "build/nbf_tile/views/nbf_tile.lef"
+gds = "build/nbf_tile/gds/nbf_tile.gds"
 lib = { slow = "build/nbf_tile/views/nbf_tile_ss.lib", typical = "build/nbf_tile/views/nbf_tile_tt.lib", fast = "build/nbf_tile/views/nbf_tile_ff.lib" }
 
 # Scan flops are swapped in and stitched after the floorplan, so the RTL has
