@@ -98,7 +98,7 @@ picture:
 
 .PHONY: doc-picture
 doc-picture:
-	$(MAKE) picture LEVEL=nbf_array PICTURE_RESOLUTION=1.0 PICTURE=doc/images/nbf_array.png
+	$(MAKE) picture LEVEL=nbf_array PICTURE_FROM=$(call last_stage,nbf_array) PICTURE_RESOLUTION=1.0 PICTURE=doc/images/nbf_array.png
 
 .PHONY: clean help
 clean:

@@ -98,9 +98,9 @@ Bench runs are named by their plusargs (``test=short_jobs`` and so on) in
      - ``core_clk``, ``scan_en`` and ``scan_mode`` are not registered at tile
        ports; the flow's SDC leaves the enables free and the sign-off modes
        hold them.
-     - Scan shift simulation through every chain at both levels and sign-off
-       hold in ``shift`` at FF. Not run yet: chains are stitched after
-       placement.
+     - Scan shift simulation through every chain at both levels
+       (``make LEVEL-scan-shift``, all 4 tile and 17 top chains pass) and
+       sign-off hold in ``shift`` at FF (tile run S3).
    * - R10
      - medium
      - Four SRAMs a trunk column put seven SRAMs in six slots in the lower
@@ -108,8 +108,8 @@ Bench runs are named by their plusargs (``test=short_jobs`` and so on) in
        the top's budget.
      - Four columns of three, slots by tooth; hold buffers in the top's
        budget.
-     - Floorplan target script (macro slots, keep-outs) and sign-off hold at
-       FF. Not run yet.
+     - Floorplan target script (``sram_columns``, ``keepouts``, in CI) and
+       sign-off hold at FF at the top (``runs/``).
    * - R11
      - high
      - Jobs of 300 atoms back to back: buffer B closes on ``imp_last`` with

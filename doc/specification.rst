@@ -382,6 +382,15 @@ between tiles are 12 um at most. Tiles below a tooth are R0 and tiles above
 are MX, and the left column adds MY, so that every tile's port edge faces the
 trunk.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit ``66f4724`` on, and the outline with it. At
+68% starting utilization the tile is 154.926 x 78.840 um. The block's
+bounding box is 632.178 x 410.670 um, its notch at the upper right is
+321.138 x 205.200 um, and the die is 193,719 um2. A later RTL change needs a
+reason from a report, a review or a failing test, and names it in its commit.
+
 Pin edges: ``imp_`` on the notch's vertical edge, ``frc_`` on the notch's
 horizontal edge, ``hld_`` and ``scan_`` on the bottom edge, ``ahb_`` and
 ``fab_clk`` on the left edge, ``core_clk`` at the foot of the trunk.

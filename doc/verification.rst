@@ -17,11 +17,12 @@ run             case        what it shows
 workload        workload    bit-exact results; import rate over four or more
                             back-to-back sparse jobs; pair rate over jobs
                             where every atom matches every home atom
-edges           edges       exclusion at tag distances -17 to 16, cutoff
-                            edges, wrap at half the box, segment edges,
+edges           edges,      exclusion at tag distances -17 to 16, cutoff
+                carries     edges, wrap at half the box, segment edges,
                             Horner ties, accumulator wrap; every tag and mask
                             bit of every slot in both banks; random gaps on
-                            every port
+                            every port; then products just above a table
+                            step, without a reset between the cases
 short_jobs      short_jobs  one-atom, empty and last-atom-only jobs; a long
                             job followed by a one-atom job; job ends at the
                             last entries of an import buffer
@@ -49,15 +50,25 @@ Results
 
 In the sign-off command's bench check every run passes, with 1,000 imported
 atoms and 8,000 pair forces per 1,000 cycles (goals 990 and 7,800). The
-tile's run S1 gives 100% of lines and of branches of the tile RTL, and gate
-simulation of the tile's synthesized and final netlists passes from random
-and all-ones starts.
+tile's runs S3 and S6 give 100% of lines and of branches of the tile RTL,
+and the coverage check passes at the top too (S5). Gate simulation runs
+every bench run, and so every test of the review findings, on the
+synthesized and final netlists from three random starts and from all ones:
+all 22 pass with the tile's netlists (S6). At the top the first whole run
+S5 failed all of them at time 0 on an assertion in the tiles' RTL, before
+any reset; the checks now wait for the first reset, and S7 is the run that
+shows the result.
 
 Mutants
 -------
 
-The mutation check at the top passes its bars. Of its draw, two mutants
-survive every run, and we found no port at which either shows:
+The mutation check passes its bars at both levels. At the tile a carry of
+the scaled-distance product tree stuck at 0 survived until the ``carries``
+case was added: it runs after ``edges`` without a reset and puts two imports
+at every home slot, with products just above a table step on the steep
+segments 200 and 201, so a lost carry worth 2^11 moves the force. Four
+mutants survive every run, and under no legal sequence at the ports does
+any of them change an output:
 
 * ``u_home.read_word_q[5]`` stuck at 1 in the home loader's bus valid for
   tile 6. Tile 6 then also takes tile 4's 16 home words, into the bank being
@@ -67,7 +78,67 @@ survive every run, and we found no port at which either shows:
   loads half a cycle early, from an SRAM output that changes only on rising
   edges, and is never read in that half cycle. A simulation without delays
   cannot show it.
+* The reset of the force pipe's in-range bits lost (tile). The valid bits
+  keep their reset, so stale in-range bits sit only in stages with no valid
+  pair and shift out within about 14 cycles.
+* A mask write that also clears the slot's accumulators (tile). The loader
+  always writes a slot's record and then its mask in the next cycle, with
+  no pair of that bank outstanding, so the second clear finds zeros.
 
-Not run yet: the scan shift simulation through every chain, the four-state
-simulation after reset, gate simulation of the top's netlists, and the
-review findings on the top's netlists.
+The bench may not reach inside the design, so no check on internal signals
+stands in for these.
+
+Own checks
+----------
+
+These run in the simulator or the router's timer on the routed netlists,
+from ``make`` targets that CI and ``make signoff`` call. Each prints a line
+per item and fails on a miss, an unknown value, a missing file or a line it
+cannot read.
+
+======================== ==================================================
+target                   what it checks
+======================== ==================================================
+``LEVEL-scan-shift``     Every chain shifts a known sequence (runs of ones
+                         and zeros, then a pseudo-random one that differs by
+                         chain) with ``scan_mode`` and ``scan_en`` high. The
+                         sequence must come out after exactly the number of
+                         flops that a trace of the netlist counts on the
+                         chain, with the chain's inversion, and no X. The
+                         top runs with each tile's routed netlist.
+``LEVEL-reset-x``        From an unknown start, both resets held with quiet
+                         inputs, then 600 cycles: every control output is
+                         known and at its reset value, at the top for every
+                         tile too; the readies stay low until
+                         ``CTRL.enable`` is written. RTL, or ``NETLIST=1``.
+``nbf_array-latency``    A short job and table reads, timed at the SRAM and
+                         tile pins: every tile takes each atom exactly 6
+                         edges after its buffer read, and its coefficients
+                         exactly 7 edges after ``tbl_index``.
+``nbf_array-flat-timing`` The routed top with every tile's routed netlist and
+                         its own extraction, at SS and FF in ``func`` and
+                         ``shift``, one session each: setup and hold, and
+                         the ``core_clk`` skew over every register of both
+                         levels (limit 120 ps).
+``vt-mix``               SLVT share of cells per level and in all (top and
+                         eight tiles), limit 25%.
+======================== ==================================================
+
+Each was seen to fail once on a broken input, kept outside the repository:
+
+* scan shift: a tile netlist with one scan input tied to 0 (the chain's
+  trace ends early and its sequence never appears; at the top the eight
+  chains through that tile chain fail), one scan enable tied to 0, one flop
+  bypassed (length 3115 instead of 3116) and a scan input at X
+* reset: the reset of the input port's ready register removed (``imp_ready``
+  and ``hld_ready`` X in reset), the reset of its count removed (STATUS reads
+  X), and a tile netlist whose ``done[0]`` flop feeds itself
+* latency: one more stage in the broadcast spine (7 edges) and in the table
+  spine (8 edges)
+* flat timing: a skew limit of 40 ps, a tile netlist without one clock leaf
+  buffer (257 registers per tile without a clock), and a missing SPEF
+* Vt mix: a limit of 8%, an unknown cell name, and a netlist with most cells
+  changed to SLVT
+
+The kit's SRAM model ORs each write into the stored word and starts unknown,
+so the latency bench clears every SRAM at time 0 before it writes tables.

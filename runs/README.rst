@@ -20,6 +20,24 @@ R2  dddeeb7    nbf_array sign-off -46.5   --      -413      --         --      -
                (slack              (func)          (shift)
                only)
 R3  cb64938    nbf_array route    -6.5    -36.0   -6.2 FF   0          0       6,264.0 (own cells)
+S3  66fb5e7    nbf_tile  sign-off +10.4   0       +11.5 FF  --         0       9,548.4
+               (whole,
+               PASS)
+R4  66fb5e7    nbf_array route    +1.3    0       +3.6 FF   0          0       6,643.7 (own cells)
+R4  66fb5e7    nbf_array sign-off -10.8   -13.8   +6.7 FF   --         --      --
+               (slack)
+R5a (tree)     nbf_array route    -10.2   -235.9  +6.0 FF   0          0       --
+R5b (tree)     nbf_array route    -8.3    -48.4   +5.3 FF   0          0       --
+R6  09c7dc2    nbf_array eco      +11.3   0       +8.1 FF   0          0       6,992.9 (own cells)
+S4  09c7dc2    nbf_tile  sign-off +10.4   0       +11.5 FF  --         0       9,548.4
+               (whole,
+               PASS)
+S5  bc74aa4    nbf_array sign-off +24.3   0       +7.0 FF   --         0       --
+               (whole,
+               stopped)
+S6  92196f9    nbf_tile  sign-off +10.4   0       +11.5 FF  --         0       9,548.4
+               (whole,
+               PASS)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -33,3 +51,13 @@ Records
   violations and a setup miss.
 * ``r3_top_route_mended.rst``: notch-edge pins, tile snapping, shift
   crossings and port buffers mended; the top routes with no violation.
+* ``r4_port_registers.rst``: port registers at the top's import and home
+  inputs, and the tile's eco stage with its whole sign-off run S3.
+* ``r5_force_port.rst``: the port register's decode and the force port's
+  output register, and the OCV window that the long top tree opens at the
+  ports.
+* ``r6_clock_tree_eco.rst``: the shorter top tree, the top's eco stage and
+  the whole sign-off runs of both levels.
+
+Runs marked (tree) were built from a working tree between two commits,
+which their record names.

@@ -12,6 +12,8 @@ read_def $::env(DEF)
 # The image can only be drawn from inside the viewer.
 gui::show {
   gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
 } false
