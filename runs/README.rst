@@ -38,6 +38,9 @@ S5  bc74aa4    nbf_array sign-off +24.3   0       +7.0 FF   --         0       -
 S6  92196f9    nbf_tile  sign-off +10.4   0       +11.5 FF  --         0       9,548.4
                (whole,
                PASS)
+S7  13a4e4f    nbf_array sign-off +24.3   0       +7.0 FF   --         0       6,993.4 (own cells)
+               (whole,
+               PASS)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records

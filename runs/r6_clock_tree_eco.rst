@@ -76,3 +76,33 @@ exceptions, levels and record did not run in S5. S5 also ran with the tile
 as a black box, since its macro entry had no GDS,
 so the tile's power and the levels check were left out; the entry now names
 the tile's GDS.
+
+S7 is the top's whole run with the mended configuration and RTL (commit
+``13a4e4f``, layout of ``09c7dc2``), alone on the machine, with ``--record``:
+
+::
+
+  PASS  gatesim      22 of 22 items passed, 496 s
+  PASS  equiv        6 of 6 items passed, 80 s
+  PASS  rtl          6 of 6 items passed, 100 s
+  PASS  slack        36 of 36 items passed, 1944 s
+  PASS  power        4 of 4 items passed, 2090 s
+          note: each nbf_tile counts with the 8.539 mW of its own run
+  PASS  ir           2 of 2 items passed, 3479 s
+  PASS  routing      6 of 6 items passed, 4868 s
+  PASS  drc          3 of 3 items passed, 5092 s
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS nbf_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +24.3 ps (func SS), hold +7.0 ps (func FF), 188.2 mW at TT
+with the eight tiles at their own 8.54 mW and 5 mW for each SRAM, static IR
+drop 1.23% (8.6 mV) from the bumps, coverage 99.9% of lines and 99.6% of
+branches, mutants 93.3% (all) and 100% (control), 0 router violations and
+0 DRC violations outside the rules that stock blocks break too. The worst
+paths are port paths: ``hld_valid`` into the home port register's count
+(+24.3 ps at SS), ``frc_ready`` into the force port register's count
+(+31.8 ps), and ``ahb_hwrite`` into the AHB slave's address-phase register
+(+7.0 ps of hold at FF). The power, the IR drop and the paths into the
+SRAMs are estimates, since the SRAM views are typical only and carry no
+power. Not run: a single ``make signoff`` from a clean checkout.

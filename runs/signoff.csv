@@ -1,4 +1,19 @@
 name,figure,value
+nbf_array,bench_import_atoms_per_kcycle,1000
+nbf_array,bench_pair_forces_per_kcycle,8000
+nbf_array,cell_area_um2,6993.44
+nbf_array,core_area_um2,257369
+nbf_array,die_area_um2,259617
+nbf_array,excepted_endpoints,920
+nbf_array,exceptions,12
+nbf_array,hold_slack_ns,0.007036
+nbf_array,max_delays_ns,0.68
+nbf_array,period_ns,0.68
+nbf_array,power_mw,188.22
+nbf_array,setup_slack_ns,0.024264
+nbf_array,synth_cells,22642
+nbf_array,timed_endpoints,51494
+nbf_array,wire_length_um,1.09273e+06
 nbf_tile,bench_import_atoms_per_kcycle,1000
 nbf_tile,bench_pair_forces_per_kcycle,8000
 nbf_tile,cell_area_um2,9491.24
