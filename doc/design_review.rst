@@ -8,7 +8,10 @@ Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. No requirement was eased.
 
 Bench runs are named by their plusargs (``test=short_jobs`` and so on) in
-``tb/nbf_array_tb.sv``.
+``tb/nbf_array_tb.sv``. Every one of them also runs on the synthesized and
+the final netlists of both levels, from three random starts and from all
+ones, in the sign-off command's gate simulation: all 22 pass at the tile
+(run S6) and at the top (run S7).
 
 .. list-table::
    :header-rows: 1
