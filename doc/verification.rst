@@ -51,13 +51,13 @@ Results
 In the sign-off command's bench check every run passes, with 1,000 imported
 atoms and 8,000 pair forces per 1,000 cycles (goals 990 and 7,800). The
 tile's runs S3 and S6 give 100% of lines and of branches of the tile RTL,
-and the coverage check passes at the top too (S5). Gate simulation runs
+and the coverage check passes at the top too. Gate simulation runs
 every bench run, and so every test of the review findings, on the
 synthesized and final netlists from three random starts and from all ones:
 all 22 pass with the tile's netlists (S6). At the top the first whole run
 S5 failed all of them at time 0 on an assertion in the tiles' RTL, before
-any reset; the checks now wait for the first reset, and S7 is the run that
-shows the result.
+any reset; the checks now wait for the first reset, and all 22 pass in S7.
+The top's coverage is 99.9% of lines and 99.6% of branches (S7).
 
 Mutants
 -------
