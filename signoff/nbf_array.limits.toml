@@ -85,3 +85,7 @@ min = 990
 [[goal]]
 figure = "bench_pair_forces_per_kcycle"
 min = 7800
+
+[[goal]]
+figure = "die_area_um2"
+max = 259620
