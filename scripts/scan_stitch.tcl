@@ -56,6 +56,43 @@ proc scan_order {flops strip} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# ORDER BY CLOCK LEAF
+# Once the clock tree is built, flops that share a leaf clock net are taken
+# together, so that a chain link from QN to SI runs between flops of one
+# leaf, whose clock arrivals differ by a few picoseconds. In the order of the
+# first placement a link crossed from one clock gate's branch to another's
+# in most steps, and the later capture clock then needed a hold buffer. The
+# leaves are taken in strips by their centroids, and each leaf's flops in
+# strips too.
+proc scan_order_by_leaf {flops strip} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set strip_dbu [ord::microns_to_dbu $strip]
+  set top [[[ord::get_db_block] getDieArea] yMax]
+  set keyed {}
+  dict for {net members} $groups {
+    set sx 0
+    set sy 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $members]}]
+    set y [expr {$sy / [llength $members]}]
+    set row [expr {($top - $y) / $strip_dbu}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[scan_order [lindex $item 2] $strip]
+  }
+  return $order
+}
+
 # Splits an order into chains whose lengths differ by one at most. A chain
 # never ends on a flop whose name matches one of avoid, such as the first
 # stage of a synchronizer: the last flop that matches none moves to the end.
@@ -183,6 +220,113 @@ proc scan_link {chain in_port out_port} {
     set net [scan_output_net [$inst findITerm QN]]
   }
   scan_drive_port $out_port $net
+}
+
+# RELINK
+# Links the chains again in a new order. Nets that only carried the old links
+# are removed, and so are buffers that repair put on them.
+proc scan_relink {chains ports} {
+  set block [ord::get_db_block]
+  set old {}
+  foreach chain $chains {
+    foreach inst $chain {
+      lappend old [[[$inst findITerm SI] getNet] getName]
+    }
+  }
+  foreach chain $chains {in_port out_port} $ports {
+    # The chain starts behind the scan input's buffer, if it has one.
+    set net [[$block findBTerm $in_port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+      set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [scan_output_net [$inst findITerm QN]]
+    }
+    # It ends ahead of the scan output's buffer, if it has one.
+    set driver ""
+    foreach iterm [[[$block findBTerm $out_port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      # Port buffers may be held as they are, which their input must pass.
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      set input [$driver findITerm A]
+      lappend old [[$input getNet] getName]
+      $input disconnect
+      $input connect $net
+      $driver setDoNotTouch $held
+    } else {
+      scan_drive_port $out_port $net
+    }
+  }
+  scan_sweep $old
+}
+
+# Links one stretch of a chain again: the flops in the given order, from a
+# net to the pin that the last flop then feeds.
+proc scan_relink_stretch {flops from_net to_iterm} {
+  set old [list [[$to_iterm getNet] getName]]
+  foreach inst $flops {
+    lappend old [[[$inst findITerm SI] getNet] getName]
+  }
+  set net $from_net
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [scan_output_net [$inst findITerm QN]]
+  }
+  $to_iterm disconnect
+  $to_iterm connect $net
+  scan_sweep $old
+}
+
+# Removes the named nets that now feed nothing, with buffers and inverters
+# that fed them alone; a flop's output is only disconnected.
+proc scan_sweep {names} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    foreach driver $drivers {
+      set inst [$driver getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        scan_remove_unread $inst
+      } else {
+        $driver disconnect
+      }
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # CHECK

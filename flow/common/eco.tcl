@@ -39,7 +39,7 @@ set_routing_layers -signal $eco_signal_layers
 set_global_routing_layer_adjustment $eco_signal_layers $eco_layer_adjustment
 global_route
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_hold 5 -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental
 check_placement

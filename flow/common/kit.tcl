@@ -40,6 +40,18 @@ set kit_dont_use {
   DLLx*_ASAP7*
 }
 
+# HOLD CELLS
+# The kit's hold buffers are weak (the *xp* pattern above bars them), which
+# suits hold repair alone: one gives 10 to 15 ps at FF in less area than a
+# BUFx2. They are allowed only around hold repair.
+set kit_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin args} {
+  unset_dont_use [get_lib_cells $::kit_hold_cells]
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use [get_lib_cells $::kit_hold_cells]
+}
+
 # Scan flops and clock gates are placed by the scan swap and by the RTL.
 set synth_dont_use [concat $kit_dont_use {SDF*_ASAP7* ICG*_ASAP7*}]
 

@@ -1,4 +1,6 @@
 source flow/common/session.tcl
+source scripts/scan_stitch.tcl
+source scripts/scan_top.tcl
 
 # Setup and hold are repaired at SS and FF together, so both corners are
 # loaded in this session.
@@ -154,6 +156,18 @@ foreach iterm $ram_clocks {
 close $out
 global_connect
 
+# SCAN ORDER BY CLOCK LEAF
+# Each slice of the top's flops, and the fab_clk chain, is linked again so
+# that a link from QN to SI runs between flops of one clock leaf where it
+# can. In the order of the first placement most links crossed between
+# branches, and the later capture clock needed hold cells.
+foreach slice [top_chain_slices] {
+  lassign $slice head flops tile_pin
+  scan_relink_stretch [scan_order_by_leaf $flops 20] [[$head findITerm QN] getNet] $tile_pin
+}
+scan_relink [scan_split [scan_order_by_leaf [scan_flops fab_clk] 20] 1 {*stage1*}] {scan_in[16] scan_out[16]}
+puts "scan chains by clock leaf: [top_chain_check] top flops"
+
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean register arrival once the tree is built.
 set ::clock_tree_built 1
@@ -169,11 +183,7 @@ foreach region [$block getRegions] {
 }
 repair_timing -setup
 set cells_before_hold [core_cell_count]
-# The delay cells are barred with the other *xp* cells, but they pad hold
-# into the SRAMs with a fraction of the buffers.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold 5 -max_buffer_percent 40
 set hold_cells [expr {[core_cell_count] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose

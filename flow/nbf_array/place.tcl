@@ -1,5 +1,6 @@
 source flow/common/session.tcl
 source scripts/scan_stitch.tcl
+source scripts/scan_top.tcl
 open_stage $::env(IN_DB)
 
 set block [ord::get_db_block]
@@ -342,80 +343,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 scan_link $fab_chain "scan_in\[16\]" "scan_out\[16\]"
 puts $out [format "chain 16  %4d top flops" [llength $fab_chain]]
 close $out
-
-# Each chain is followed from its input through flops, repair buffers and
-# tile chains to its own output, and every scan flop is passed once.
-proc top_chain_next {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      lappend found [list flop $inst]
-    } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-      lappend found [list tile [$inst findITerm "scan_out\[$index\]"]]
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend found {*}[top_chain_next [$out getNet]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  return $found
-}
-
-proc top_chain_check {} {
-  set block [ord::get_db_block]
-  set passed [dict create]
-  set lengths {}
-  for {set chain 0} {$chain < 17} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    while {1} {
-      set next [top_chain_next $net]
-      if {[llength $next] != 1} {
-        error "chain $chain forks or ends after $length flops ($next)"
-      }
-      lassign [lindex $next 0] kind item
-      if {$kind eq "port"} {
-        if {$item ne "scan_out\[$chain\]"} {
-          error "chain $chain ends at $item"
-        }
-        break
-      }
-      if {$kind eq "tile"} {
-        set net [$item getNet]
-        continue
-      }
-      if {[dict exists $passed [$item getName]]} {
-        error "[$item getName] is passed twice"
-      }
-      dict set passed [$item getName] 1
-      incr length
-      set net [[$item findITerm QN] getNet]
-    }
-    lappend lengths $length
-  }
-  set total 0
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
-      incr total
-    }
-  }
-  if {[dict size $passed] != $total} {
-    error "chains pass [dict size $passed] of $total scan flops"
-  }
-  return $lengths
-}
 
 # PORT BUFFERS
 # Sign-off wants a buffer alone on the net of every switching port. The port

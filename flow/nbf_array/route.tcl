@@ -44,9 +44,7 @@ set start [clock seconds]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold 5 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

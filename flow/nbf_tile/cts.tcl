@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source scripts/scan_stitch.tcl
 
 # TWO CORNERS
 # Setup and hold are repaired at SS and FF together.
@@ -20,6 +21,18 @@ set_dont_use $kit_dont_use
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
   -max_skew 20 -max_sink_slew 45 -apply_ndr root_only
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched in the order of the first placement, where a link
+# from QN to SI crossed from one clock gate's branch to another's in most
+# steps. With the tree built, each link runs between flops of one leaf where
+# it can, which leaves the shift paths' hold to the flop's own clock to QN.
+set chain_ports {}
+foreach index {0 1 2 3} {
+  lappend chain_ports scan_in\[$index\] scan_out\[$index\]
+}
+scan_relink [scan_split [scan_order_by_leaf [scan_flops core_clk] 10.0] 4] $chain_ports
+puts "scan chains by clock leaf: [scan_check $chain_ports] flops"
 
 # PORT BUDGETS
 # The constraints are read again so that the port delays count from the mean
@@ -50,10 +63,9 @@ detailed_placement
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-# The 10 ps of hold margin covers the 4 to 6 ps that flat timing at the top
-# reads worse. Shift paths from QN to SI need most of the buffers, so the
-# buffer cap is raised from 20% to 30% of the cells.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# The 4 ps of hold margin covers the difference between placement estimates
+# and routed wires; the eco stage repairs on extracted wires in the end.
+repair_hold 4
 detailed_placement
 improve_placement
 check_placement

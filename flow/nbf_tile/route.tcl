@@ -32,9 +32,9 @@ close $out
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-# Extracted hold at FF reads about 4 ps below the global route estimate, so
-# the margin here is 14 ps to keep 10 ps after routing.
-repair_timing -hold -hold_margin 14 -max_buffer_percent 30
+# Extracted hold at FF reads up to 4 ps below the global route estimate,
+# and the eco stage repairs what is left on the extracted wires.
+repair_hold 4
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
