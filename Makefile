@@ -96,9 +96,13 @@ picture:
 	  IMAGE=$(PICTURE) RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/$(LEVEL)/$(PICTURE_FROM)/picture.log
 
+# The README's floorplan of the routed top: outline, tiles, SRAMs by role,
+# placement density and the clock trunk, without wiring.
 .PHONY: doc-picture
-doc-picture:
-	$(MAKE) picture LEVEL=nbf_array PICTURE_FROM=$(call last_stage,nbf_array) PICTURE_RESOLUTION=1.0 PICTURE=doc/images/nbf_array.png
+doc-picture: nbf_array-$(call last_stage,nbf_array)
+	scripts/floorplan_picture.py --def $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.def \
+	  --lef $(TILE_VIEWS)/nbf_tile.lef $(KIT)/lef/fakeram_256x128.lef --out doc/images/nbf_array.svg
+	magick doc/images/nbf_array.svg doc/images/nbf_array.png
 
 .PHONY: clean help
 clean:
@@ -113,7 +117,7 @@ help:
 	@echo "                          LEF and Liberty views of the tile from its floorplan"
 	@echo "make picture LEVEL=NAME PICTURE_FROM=STAGE"
 	@echo "                          a picture of a stage's layout, placement by default"
-	@echo "make doc-picture          the README's picture of the top, doc/images/nbf_array.png"
+	@echo "make doc-picture          the README's floorplan of the routed top, doc/images/nbf_array.svg and .png"
 	@echo "make clean LEVEL=NAME     remove build/NAME"
 	@echo "make tool-versions        versions of the tools in tools/"
 	@echo "make LEVEL-scan-shift     shift a known sequence through every scan chain of the routed netlist"
@@ -123,6 +127,9 @@ help:
 	@echo "make nbf_array-flat-timing"
 	@echo "                          setup, hold and core_clk skew across both routed levels at SS and FF"
 	@echo "make vt-mix               SLVT share of each level's routed netlist and of the whole"
+	@echo "make doc-spine            doc/spine_report.rst from the routed top"
+	@echo "make LEVEL-census         cells that layout added to a level, by purpose"
+	@echo "make handoff              every view for chip integration in build/handoff, with MANIFEST.tsv"
 	@echo "make ci                   every check that CI runs (scripts/ci.sh)"
 	@echo "make signoff              every level to GDS, the sign-off command on each, and our own checks"
 	@echo "A stage runs again when the content of its inputs or its command changes."
@@ -216,3 +223,25 @@ nbf_array-spine: nbf_array-$(call last_stage,nbf_array)
 	  MACRO_LEFS="$(MACRO_LEFS_nbf_array)" $(PNR_COMMAND) scripts/spine_report.tcl > $(SPINE_DIR)/spine_report.log 2>&1 \
 	  || { grep -E '^Error|^\[ERROR' $(SPINE_DIR)/spine_report.log >&2; echo "spine report failed, log in $(SPINE_DIR)/spine_report.log" >&2; exit 1; }
 	@cat $(SPINE_DIR)/spine_report.rst
+
+# The committed copy names its commit and adds the notes of doc/spine_notes.rst.
+.PHONY: doc-spine
+doc-spine:
+	$(MAKE) nbf_array-spine SPINE_DIR=$(BUILD)/nbf_array/spine_doc \
+	  SOURCE="the routed top of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow rtl constraints scripts || echo ' with local changes')" \
+	  NOTES=doc/spine_notes.rst
+	cp $(BUILD)/nbf_array/spine_doc/spine_report.rst doc/spine_report.rst
+
+# CELL CENSUS
+# The cells that layout added to a level, by purpose, against synthesis.
+define census_rule
+.PHONY: $(1)-census
+$(1)-census: $(1)-$(call last_stage,$(1))
+	@python3 scripts/cell_census.py --synth $(BUILD)/$(1)/synth/$(1).v \
+	  --routed $(BUILD)/$(1)/$(call last_stage,$(1))/$(1).v --lef $(MACRO_LEFS_$(1)) \
+	  --tsv $(BUILD)/$(1)/$(call last_stage,$(1))/census.tsv
+endef
+$(foreach level,$(LEVELS),$(eval $(call census_rule,$(level))))
+
+# HANDOFF
+include mk/handoff.mk

@@ -14,9 +14,10 @@ step array-gds make nbf_array-gds
 
 # SIGN-OFF COMMAND
 # The top's levels check reads the tile's run, so the tile goes first. An
-# open verdict (every miss listed in signoff/pending) exits 0.
-step tile-signoff signoff run signoff/nbf_tile.toml
-step array-signoff signoff run signoff/nbf_array.toml
+# open verdict (every miss listed in signoff/pending) exits 0. SIGNOFF_OPTIONS
+# adds options to both runs, such as --record after a layout change.
+step tile-signoff signoff run signoff/nbf_tile.toml ${SIGNOFF_OPTIONS:-}
+step array-signoff signoff run signoff/nbf_array.toml ${SIGNOFF_OPTIONS:-}
 
 # OWN CHECKS
 step tile-targets make nbf_tile-check
