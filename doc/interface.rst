@@ -11,43 +11,43 @@ where both are high. Every ready and valid output comes from a register.
 Array ports
 -----------
 
-=================== ===== ========= ==========================================
-port                dir   clock     meaning
-=================== ===== ========= ==========================================
-``core_clk``        in              core clock, 680 ps
-``core_rst_n``      in    core_clk  synchronous reset of the core, active low
-``fab_clk``         in              AHB clock, 2 ns
-``fab_rst_n``       in    fab_clk   synchronous reset of the slave (HRESETn)
-``imp_valid``       in    core_clk  an import beat is offered
-``imp_ready``       out   core_clk  the import writer takes a beat
-``imp_last``        in    core_clk  the beat ends its job
-``imp_empty``       in    core_clk  with ``imp_last``: the beat holds no atom
-                                    (an empty job)
-``imp_data[127:0]`` in    core_clk  atom record
-``hld_valid``       in    core_clk  a home word is offered
-``hld_ready``       out   core_clk  the home buffer takes a word
-``hld_data[127:0]`` in    core_clk  home word: a record, then a mask in
-                                    [31:0], for each atom
-``frc_valid``       out   core_clk  a force record is offered
-``frc_ready``       in    core_clk  the receiver takes it
-``frc_data[115:0]`` out   core_clk  force record
-``ahb_hsel``        in    fab_clk   AHB-Lite slave select
-``ahb_haddr[12:0]`` in    fab_clk   byte address within the slave
-``ahb_htrans[1:0]`` in    fab_clk   transfer type
-``ahb_hwrite``      in    fab_clk   write
-``ahb_hsize[2:0]``  in    fab_clk   size; only 2 (32 bits) is supported
-``ahb_hwdata[31:0]`` in   fab_clk   write data
-``ahb_hready``      in    fab_clk   the previous transfer ends
-``ahb_hrdata[31:0]`` out  fab_clk   read data
-``ahb_hreadyout``   out   fab_clk   this slave ends its data phase
-``ahb_hresp``       out   fab_clk   0 OKAY, 1 ERROR
-``scan_en``         in              scan shift enable
-``scan_mode``       in              scan mode: clock gates open, and no
-                                    reset from scan flops
-``scan_in[16:0]``   in              chain inputs; 0 to 15 on ``core_clk``,
-                                    16 on ``fab_clk``
-``scan_out[16:0]``  out             chain outputs
-=================== ===== ========= ==========================================
+==================== ===== ========= ==========================================
+port                 dir   clock     meaning
+==================== ===== ========= ==========================================
+``core_clk``         in              core clock, 680 ps
+``core_rst_n``       in    core_clk  synchronous reset of the core, active low
+``fab_clk``          in              AHB clock, 2 ns
+``fab_rst_n``        in    fab_clk   synchronous reset of the slave (HRESETn)
+``imp_valid``        in    core_clk  an import beat is offered
+``imp_ready``        out   core_clk  the import writer takes a beat
+``imp_last``         in    core_clk  the beat ends its job
+``imp_empty``        in    core_clk  with ``imp_last``: the beat holds no atom
+                                     (an empty job)
+``imp_data[127:0]``  in    core_clk  atom record
+``hld_valid``        in    core_clk  a home word is offered
+``hld_ready``        out   core_clk  the home buffer takes a word
+``hld_data[127:0]``  in    core_clk  home word: a record, then a mask in
+                                     [31:0], for each atom
+``frc_valid``        out   core_clk  a force record is offered
+``frc_ready``        in    core_clk  the receiver takes it
+``frc_data[115:0]``  out   core_clk  force record
+``ahb_hsel``         in    fab_clk   AHB-Lite slave select
+``ahb_haddr[12:0]``  in    fab_clk   byte address within the slave
+``ahb_htrans[1:0]``  in    fab_clk   transfer type
+``ahb_hwrite``       in    fab_clk   write
+``ahb_hsize[2:0]``   in    fab_clk   size; only 2 (32 bits) is supported
+``ahb_hwdata[31:0]`` in    fab_clk   write data
+``ahb_hready``       in    fab_clk   the previous transfer ends
+``ahb_hrdata[31:0]`` out   fab_clk   read data
+``ahb_hreadyout``    out   fab_clk   this slave ends its data phase
+``ahb_hresp``        out   fab_clk   0 OKAY, 1 ERROR
+``scan_en``          in              scan shift enable
+``scan_mode``        in              scan mode: clock gates open, and no
+                                     reset from scan flops
+``scan_in[16:0]``    in              chain inputs; 0 to 15 on ``core_clk``,
+                                     16 on ``fab_clk``
+``scan_out[16:0]``   out             chain outputs
+==================== ===== ========= ==========================================
 
 Import port
 ~~~~~~~~~~~

@@ -96,33 +96,40 @@ from ``make`` targets that CI and ``make signoff`` call. Each prints a line
 per item and fails on a miss, an unknown value, a missing file or a line it
 cannot read.
 
-======================== ==================================================
-target                   what it checks
-======================== ==================================================
-``LEVEL-scan-shift``     Every chain shifts a known sequence (runs of ones
-                         and zeros, then a pseudo-random one that differs by
-                         chain) with ``scan_mode`` and ``scan_en`` high. The
-                         sequence must come out after exactly the number of
-                         flops that a trace of the netlist counts on the
-                         chain, with the chain's inversion, and no X. The
-                         top runs with each tile's routed netlist.
-``LEVEL-reset-x``        From an unknown start, both resets held with quiet
-                         inputs, then 600 cycles: every control output is
-                         known and at its reset value, at the top for every
-                         tile too; the readies stay low until
-                         ``CTRL.enable`` is written. RTL, or ``NETLIST=1``.
-``nbf_array-latency``    A short job and table reads, timed at the SRAM and
-                         tile pins: every tile takes each atom exactly 6
-                         edges after its buffer read, and its coefficients
-                         exactly 7 edges after ``tbl_index``.
-``nbf_array-flat-timing`` The routed top with every tile's routed netlist and
-                         its own extraction, at SS and FF in ``func`` and
-                         ``shift``, one session each: setup and hold, and
-                         the ``core_clk`` skew over every register of both
-                         levels (limit 120 ps).
-``vt-mix``               SLVT share of cells per level and in all (top and
-                         eight tiles), limit 25%.
-======================== ==================================================
+=========================== ==================================================
+target                      what it checks
+=========================== ==================================================
+``LEVEL-scan-shift``        Every chain shifts a known sequence (runs of ones
+                            and zeros, then a pseudo-random one that differs by
+                            chain) with ``scan_mode`` and ``scan_en`` high. The
+                            sequence must come out after exactly the number of
+                            flops that a trace of the netlist counts on the
+                            chain, with the chain's inversion, and no X. The
+                            top runs with each tile's routed netlist.
+``LEVEL-reset-x``           From an unknown start, both resets held with quiet
+                            inputs, then 600 cycles: every control output is
+                            known and at its reset value, at the top for every
+                            tile too; the readies stay low until
+                            ``CTRL.enable`` is written. RTL, or ``NETLIST=1``.
+``nbf_array-latency``       A short job and table reads, timed at the SRAM and
+                            tile pins: every tile takes each atom exactly 6
+                            edges after its buffer read, and its coefficients
+                            exactly 7 edges after ``tbl_index``.
+``nbf_array-flat-timing``   The routed top with every tile's routed netlist and
+                            its own extraction, at SS and FF in ``func`` and
+                            ``shift``, one session each: setup and hold, and
+                            the ``core_clk`` skew over every register of both
+                            levels (limit 120 ps).
+``vt-mix``                  SLVT share of cells per level and in all (top and
+                            eight tiles), limit 25%.
+``handoff``                 Every hand-off view is there and not empty, and no
+                            source stage was built from another version of a
+                            view that is handed off with it.
+``nbf_array-abstract``      The top's abstract LEF: its OVERLAP rectangles are
+                            disjoint, lie inside the L and cover its area, every
+                            obstruction and pin shape lies inside the L, and
+                            the size is the bounding box.
+=========================== ==================================================
 
 Each was seen to fail once on a broken input, kept outside the repository:
 
@@ -139,6 +146,11 @@ Each was seen to fail once on a broken input, kept outside the repository:
   buffer (257 registers per tile without a clock), and a missing SPEF
 * Vt mix: a limit of 8%, an unknown cell name, and a netlist with most cells
   changed to SLVT
+* hand-off: an empty tile Liberty view and a missing top SPEF (nothing is
+  copied), and a top built from an older tile view (three stale sources)
+* abstract: the router's rectangular abstract unclipped (no OVERLAP layer,
+  obstructions in the notch), an M3 obstruction added in the notch, and the
+  upper OVERLAP rectangle removed (129,894 um2 covered of 193,719 um2)
 
 The kit's SRAM model ORs each write into the stored word and starts unknown,
 so the latency bench clears every SRAM at time 0 before it writes tables.

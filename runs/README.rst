@@ -41,6 +41,14 @@ S6  92196f9    nbf_tile  sign-off +10.4   0       +11.5 FF  --         0       9
 S7  13a4e4f    nbf_array sign-off +24.3   0       +7.0 FF   --         0       6,993.4 (own cells)
                (whole,
                PASS)
+R7  8d12915    nbf_tile  eco      +23.6   0       +10.7 FF  0          0       8,582.3
+R7  8d12915    nbf_array eco      +1.8    0       +7.2 FF   0          0       --
+S8  8d12915    nbf_tile  sign-off +25.4   0       +10.3 FF  --         0       8,582.3
+               (whole,
+               record
+               only)
+R8  (tree)     nbf_array global   -1.0    --      +12.7 FF  --         --      --
+                         route    (in)            (in)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -61,6 +69,10 @@ Records
   ports.
 * ``r6_clock_tree_eco.rst``: the shorter top tree, the top's eco stage and
   the whole sign-off runs of both levels.
+* ``r7_hold_cells.rst``: scan chains linked by clock leaf and a small hold
+  margin; the hold cells of both levels by cause, before and after.
+* ``r8_top_trunk.rst``: a stronger top clock trunk, judged at global route
+  and not kept.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names.

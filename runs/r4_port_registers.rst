@@ -1,5 +1,5 @@
 R4: port registers at the top, functional hold at the tile
-=========================================================
+==========================================================
 
 R4 is the first build after two changes, from a new machine with an empty
 build folder: the top registers every import and home input next to its

@@ -1,5 +1,5 @@
 R5: port register decode and the force port's output
-=====================================================
+====================================================
 
 R5 is two top builds with the RTL of commit ``66f4724`` taken in two steps,
 and a route stage that aimed at 10 ps of setup and 8 ps of hold margin

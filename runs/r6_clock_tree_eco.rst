@@ -1,5 +1,5 @@
 R6: shorter top tree and eco stages; whole sign-off runs S4 to S6
-================================================================
+=================================================================
 
 R6 is the layout of commit ``09c7dc2``: the top's tree builder may use x16
 and x24 buffers, setup repair on global routes aims at 10 ps, and an eco
