@@ -31,6 +31,7 @@ LEVEL_DEPS_nbf_array := nbf_tile-views
 # A level runs those layout stages, in this order, whose script exists.
 STAGE_ORDER := setup floorplan pdn place cts route eco
 stages = $(foreach stage,$(STAGE_ORDER),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage)))
+last_stage = $(lastword synth $(call stages,$(1)))
 
 # Inputs that every stage of a level hashes besides its own script and database.
 level_inputs = tools/tools.mk flow/common/kit.tcl $(wildcard constraints/$(1).*.sdc) \
@@ -140,7 +141,6 @@ help:
 # is held to the floorplan and scan targets. EQUIV_NETLIST and EQUIV_DIR, or
 # CHECK_DEF and CHECK_DIR, point one level's check at other files.
 CHECK_FROM ?= place
-last_stage = $(lastword synth $(call stages,$(1)))
 equiv_dir = $(or $(EQUIV_DIR),$(BUILD)/$(1)/equiv)
 equiv_netlist = $(or $(EQUIV_NETLIST),$(BUILD)/$(1)/$(call last_stage,$(1))/$(1).v)
 check_dir = $(or $(CHECK_DIR),$(BUILD)/$(1)/check)
