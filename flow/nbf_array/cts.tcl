@@ -165,7 +165,19 @@ foreach slice [top_chain_slices] {
   lassign $slice head flops tile_pin
   scan_relink_stretch [scan_order_by_leaf $flops 20] [[$head findITerm QN] getNet] $tile_pin
 }
-scan_relink [scan_split [scan_order_by_leaf [scan_flops fab_clk] 20] 1 {*stage1*}] {scan_in[16] scan_out[16]}
+# The fab_clk chain ends on the flop nearest the scan output's buffer, since
+# no repair follows here and a far tail left 1.2 ns of slew at that buffer.
+set fab_order [scan_order_by_leaf [scan_flops fab_clk] 20]
+set out_net [[$block findBTerm "scan_out\[16\]"] getNet]
+set out_pin [center [[driver_of $out_net] getInst]]
+set tail [lindex [lsort -integer -index 0 [lmap flop $fab_order {
+  if {[string match *stage1* [$flop getName]]} {
+    continue
+  }
+  list [distance [center $flop] $out_pin] $flop
+}]] 0 1]
+set fab_order [concat [lsearch -all -inline -not -exact $fab_order $tail] $tail]
+scan_relink [list $fab_order] {scan_in[16] scan_out[16]}
 puts "scan chains by clock leaf: [top_chain_check] top flops"
 
 # CONSTRAINTS ON THE TREE
