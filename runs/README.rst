@@ -42,13 +42,19 @@ S7  13a4e4f    nbf_array sign-off +24.3   0       +7.0 FF   --         0       6
                (whole,
                PASS)
 R7  8d12915    nbf_tile  eco      +23.6   0       +10.7 FF  0          0       8,582.3
-R7  8d12915    nbf_array eco      +1.8    0       +7.2 FF   0          0       --
+R7  9b08b74    nbf_array eco      +3.8    0       +7.4 FF   0          0       --
 S8  8d12915    nbf_tile  sign-off +25.4   0       +10.3 FF  --         0       8,582.3
                (whole,
                record
                only)
 R8  (tree)     nbf_array global   -1.0    --      +12.7 FF  --         --      --
                          route    (in)            (in)
+S9  9b08b74    nbf_tile  sign-off +25.4   0       +10.3 FF  --         0       8,582.3
+               (clean,
+               PASS)
+S10 9b08b74    nbf_array sign-off +10.0   0       +6.6 FF   --         0       6,705.2 (own cells)
+               (clean,
+               PASS)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -73,6 +79,8 @@ Records
   margin; the hold cells of both levels by cause, before and after.
 * ``r8_top_trunk.rst``: a stronger top clock trunk, judged at global route
   and not kept.
+* ``r9_clean_signoff.rst``: one ``make signoff`` from a fresh clone, with
+  the tile's run S9 and the top's run S10, and our own checks.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names.

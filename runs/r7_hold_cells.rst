@@ -1,7 +1,7 @@
 R7: scan chains by clock leaf, hold cells at their cause
 ========================================================
 
-R7 is the layout of commit ``8d12915``. Until R6 each tile carried 14,357
+R7 is the layout of commit ``8d12915`` (tile) and ``9b08b74`` (top). Until R6 each tile carried 14,357
 hold cells, three quarters of them on the shift links from one scan flop's
 QN to the next one's SI, and hold repair asked for 10 to 14 ps of margin
 on every path. We counted the cells by cause before changing anything.
@@ -91,10 +91,11 @@ clock tree                          1,354        1,354
 port buffers                        560          560
 =================================== ============ ============
 
-Flat timing of the R7 top with the R7 tiles reads FF hold +9.4 ps between
-registers (R6: +10.0 ps) and SS setup +23.6 ps (R6: +7.7 ps), with
-``core_clk`` skew of 53.8 ps at SS and 36.7 ps at FF (limit 120 ps), so
-the margin taken out of the tile was not needed across the boundary.
+Flat timing of the R7 top with the R7 tiles (our own check in the clean
+run R9) reads FF hold +10.3 ps between registers (R6: +10.0 ps) and SS
+setup +23.6 ps (R6: +7.7 ps), with ``core_clk`` skew of 54.0 ps at SS and
+36.4 ps at FF (limit 120 ps), so the margin taken out of the tile was not
+needed across the boundary.
 
 S8, the tile's whole run on R7, passed 27 checks and failed only on
 ``record``, because its figures moved and had not been recorded: cell
@@ -107,22 +108,25 @@ Top
 
 ``make nbf_array-census`` splits the top's added cells by purpose. The top
 had 22,662 cells at synthesis in R6 and 22,788 in R7 (the tiles' new views
-move a few gates), including the 8 tiles and 12 SRAMs.
+move a few gates), including the 8 tiles and 12 SRAMs. The R7 column is
+the layout of ``9b08b74``, where the ``fab_clk`` chain also ends next to
+its scan output (the first R7 top left 0.385 ns of slew at that port's
+buffer, which the top's whole run in the clean build found).
 
 =================================== ============ ============
 cells added by layout at the top    R6           R7
 =================================== ============ ============
-repeaters on spine nets             11,952       11,594
-repeaters and repair elsewhere      2,842        2,611
-hold cells at a register pin        1,963        2,357
-hold cells at an SRAM pin           1,392        1,607
-hold cells at a scan input          3,692        690
-hold cells at logic                 501          442
-hold cells at a port or tile pin    63           69
+repeaters on spine nets             11,952       11,612
+repeaters and repair elsewhere      2,842        2,679
+hold cells at a register pin        1,963        2,396
+hold cells at an SRAM pin           1,392        1,550
+hold cells at a scan input          3,692        678
+hold cells at logic                 501          459
+hold cells at a port or tile pin    63           61
 clock tree                          816          970
 port buffers                        442          436
-other (ties, rebuilt logic)         76           186
-routed signal cells                 46,321       43,607
+other (ties, rebuilt logic)         76           183
+routed signal cells                 46,321       43,670
 =================================== ============ ============
 
 The specification estimates 28,000 cells plus about 8,000 hold buffers at
@@ -132,6 +136,7 @@ is the spine repeaters, 11,594, which timing-driven placement puts on the
 broadcast, home and table nets between the stage registers; we left them,
 since the top's setup margin at SS is thin and these nets carry it. The
 shift-link cells are the part that the tile's cause explains at the top,
-and they fall from 3,692 to 690.
+and they fall from 3,692 to 678.
 
-Not run here: the top's whole sign-off on R7, which the clean run makes.
+The top's whole sign-off on R7 is S10, in the clean run R9
+(``r9_clean_signoff.rst``).
