@@ -1,0 +1,246 @@
+Integrating nbf_array
+=====================
+
+The die carries four copies of ``nbf_array``, each an L-shaped hard block
+with eight ``nbf_tile`` macros and twelve ``fakeram_256x128`` SRAMs inside,
+and the node router of each copy sits in its notch. A copy runs on
+``core_clk`` at 680 ps and on ``fab_clk`` at 2 ns for its AHB-Lite slave.
+``make handoff`` collects the views (GDS, the clipped abstract LEF, DEF,
+netlist, SPEF, the plain SDC of each mode, the tile's views and the sign-off
+configurations).
+
+Outline and placement
+---------------------
+
+The outline is frozen with the RTL. Figures are in um, in R0.
+
+=================== ====================================================
+item                value
+=================== ====================================================
+bounding box        632.178 x 410.670
+notch               x 311.040 to 632.178, y 205.470 to 410.670 (321.138 x
+                    205.200), upper right
+area                193,719 um2
+core edge           1.08 inside every edge, the notch edges included
+rows and sites      0.27 rows, 0.054 sites, horizontal
+=================== ====================================================
+
+A copy may be mirrored but not rotated, since cell rows and poly keep one
+direction across the die. The legal orientations are R0, MY, MX and R180
+(both mirrors at once), which put the notch at the upper right, upper left,
+lower right and lower left. R90, R270 and their mirrors are not legal.
+
+The notch lies outside the block, whose die is a polygon, so no row, cell
+or supply strap enters it. The ``imp_`` and ``frc_`` pins touch the notch
+edges on M4 and M5. The notch carries an obstruction on every layer, and
+the two on M4 and M5 take no spacing of their own, so that these pins can
+sit on the edge. The node router's layout must therefore keep the M4 and M5
+rule spacing to the notch edges itself, except where it joins the pins.
+
+The abstract LEF has the bounding box as its ``SIZE`` and marks the L with
+two ``LAYER OVERLAP`` rectangles under ``OBS``. Its obstructions cover every
+layer that the block uses over the whole L and stop at the notch, so the
+notch is free and no chip wiring crosses a copy. The kit's
+``asap7_tech_1x_201209.lef`` has its ``OVERLAP`` layer commented out, so a
+reader must be given a tech LEF with that layer enabled.
+
+Pins
+----
+
+Pins are 0.024 x 0.5 um, centred on the M4 and M5 tracks (offset 0.012 um,
+pitch 0.048 um), and run in bus order from the lower or left end of their
+edge. Positions are pin centres along the edge, in R0.
+
+================= ===================================== ===== ===== ====================
+edge              pins                                  layer count along the edge
+================= ===================================== ===== ===== ====================
+notch, vertical   ``imp_data[127:0]``, ``imp_valid``,   M4    132   y 208.236 to 407.916
+(x 311.040)       ``imp_last``, ``imp_empty``,
+                  ``imp_ready``
+notch, horizontal ``frc_valid``, ``frc_ready``,         M5    118   x 313.548 to 432.540
+(y 205.470)       ``frc_data[115:0]``
+bottom (y 0)      ``hld_valid``, ``hld_ready``,         M5    130   x 179.868 to 214.668
+                  ``hld_data[127:0]``
+bottom (y 0)      ``scan_in[16:0]``, ``scan_en``,       M5    38    x 252.732 to 286.860
+                  ``core_clk``, ``core_rst_n``,
+                  ``scan_mode``, ``scan_out[16:0]``
+left (x 0)        ``fab_clk``, ``fab_rst_n``, ``ahb_*`` M4    89    y 185.004 to 225.516
+whole L           ``VDD``, ``VSS``, 1.9 um straps       M9    105   every 6 um per rail
+                                                              each
+================= ===================================== ===== ===== ====================
+
+Port budgets are the time outside the block, for inputs and outputs alike.
+They count from the ``core_clk`` or ``fab_clk`` edge at the block's register
+nearest the mean clock arrival (the SDC's reference pin), not from the clock
+pin. The minimum delay outside is 0 on every port. Every input is driven by
+a ``BUFx4_ASAP7_75t_L``, and every output drives the load below.
+
+============================================ ======== =========== ========== =========
+ports                                        clock    func (ps)   shift (ns) load (fF)
+============================================ ======== =========== ========== =========
+``imp_*``                                    core_clk 270         4          5
+``hld_*``                                    core_clk 305         4          5
+``frc_*``                                    core_clk 340         4          10
+``core_rst_n``, ``scan_en``, ``scan_mode``,  core_clk 340         4          5
+``scan_in[15:0]``, ``scan_out[15:0]``
+``ahb_*``, ``fab_rst_n``                     fab_clk  900         4          5
+``scan_in[16]``, ``scan_out[16]``            fab_clk  340         4          5
+============================================ ======== =========== ========== =========
+
+Both sign-off modes use a setup uncertainty of 20 ps, a hold uncertainty of 8 ps and
+5% on-chip variation. Paths between the two clocks are bounded to 680 ps of
+data delay and are not checked for hold.
+
+The ports are registered next to their pins:
+
+* ``imp_*`` and ``hld_*`` enter a two-entry port register each, and their
+  readies come from a register.
+* ``frc_valid`` and ``frc_data`` come from the force port's two-entry output
+  register, and ``frc_ready`` moves only its pointers and count.
+* The AHB inputs go to the slave's address-phase registers, and its outputs
+  come from its response registers.
+* Both resets are registered at their pins, and ``scan_in[15:0]`` and
+  ``scan_out[15:0]`` meet head and tail flops near the scan pins.
+* ``scan_en`` and ``scan_mode`` are not registered, since they must reach
+  every scan flop and clock gate of both levels in the cycle they change.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters on the bottom edge at the foot of the SRAM trunk (x
+269.340), and its tree follows the trunk and the teeth to the tiles, whose
+own trees sit behind their ``core_clk`` pins. ``fab_clk`` enters on the left
+edge (y 185.004) next to the AHB slave. The two clocks are asynchronous.
+
+=============================== ================= =================
+figure (ps), sign-off run S10    SS                FF
+=============================== ================= =================
+``core_clk`` mean arrival at    561.0             359.9
+the top's 10,119 registers
+``core_clk`` skew in the top    32.5              --
+port registers from that mean   at most 16.5      --
+``fab_clk`` mean arrival at     71.4              43.5
+its 105 registers
+``core_clk`` skew, both levels  54.0              36.4
+(own flat timing, R9)
+=============================== ================= =================
+
+The chip's tree must reach the ``core_clk`` pins of the four copies with
+matched latency. The skew of ``core_clk`` across both levels is held to
+120 ps, and one copy uses 54.0 ps at SS and 36.4 ps at FF, which leaves
+66.0 ps and 83.6 ps for the difference between the copies' pins. Since the
+port budgets count from the mean arrival, the node router's registers on
+the ``imp_`` and ``frc_`` ports must see ``core_clk`` 561.0 ps (SS) and
+359.9 ps (FF) after the copy's pin, and the AHB master's registers must see
+``fab_clk`` 71.4 ps and 43.5 ps after it.
+
+Both resets are active low and synchronous, so each clock must run while
+its reset is held. A reset of one clock domain alone does this at the
+ports:
+
+* ``core_rst_n`` alone clears the core and its registers (``CTRL``,
+  ``CUTOFF``, ``INV_RC2``) and drops every ready and valid, and SRAM contents
+  are kept, so the tables survive. ``imp_ready`` and ``hld_ready`` stay low
+  until software sets ``CTRL.enable`` again. The AHB slave answers ERROR to
+  core accesses until the core's ready flag is set, 8 ``core_clk`` cycles
+  after the reset ends, and aborts an outstanding request with ERROR.
+* ``fab_rst_n`` alone returns the slave to idle while the core keeps
+  running and completes any request it has taken. The slave keeps
+  ``ahb_hreadyout`` high in reset and captures an access in the first cycle
+  after it. The data phase of an access waits until a hold-off of 16
+  ``fab_clk`` cycles has passed, which assumes a ``fab_clk`` period below
+  about 6 ns.
+
+Scan
+----
+
+The top has 17 chains. Chains 0 to 15 run on ``core_clk`` from
+``scan_in[k]`` through a head flop, a slice of the top's flops, two chains
+of one tile and a tail flop to ``scan_out[k]``. Chain 16 holds the 105
+``fab_clk`` flops. No chain mixes clocks. The scan flops are ASAP7 SDFH,
+which have only QN, so the chains invert, and a test program must take
+each chain's inversion from a trace of the netlist.
+
+The tile's chains 0 to 3 hold 3116, 3116, 3116 and 3117 flops, and each top
+chain adds 631 or 632 of the top's flops. Lengths are in flops.
+
+==== ============================ ============================
+tile through tile chains 0 and 1  through tile chains 2 and 3
+==== ============================ ============================
+0    chain 11, 6864               chain 12, 6864
+1    chain 6, 6863                chain 7, 6865
+2    chain 4, 6864                chain 5, 6865
+3    chain 0, 6863                chain 1, 6865
+4    chain 8, 6864                chain 9, 6864
+5    chain 13, 6864               chain 14, 6865
+6    chain 2, 6864                chain 3, 6864
+7    chain 10, 6864               chain 15, 6865
+==== ============================ ============================
+
+Shift is timed with both clocks at 10 ns, ``scan_en`` and ``scan_mode`` at 1
+and 4 ns outside the block at every port, so one load of the longest chain
+takes 6865 cycles (68.65 us). The functional mode holds both at 0. Neither
+mode times their change, so the chip must let them settle before shift or
+capture starts.
+
+Power and IR drop
+-----------------
+
+A copy has one supply, ``VDD`` and ``VSS``, and its supply pins are the M9
+straps of the top grid:
+
+* M8 and M9 straps are 1.9 um wide at a 6 um pitch per rail, ``VDD`` and
+  ``VSS`` alternating every 3 um, and carry nothing else.
+* M6 and M7 straps at a 5.4 um pitch reach the tiles' M5 straps and, through
+  M5 straps over the SRAMs, their M4 supply pins.
+* The die's bumps feed the grid, one per rail every 50 um both ways, at
+  x = 12.5 + 50i (``VDD``) and 37.5 + 50i (``VSS``) and y = 25 + 50j in
+  block coordinates. A bump feeds its rail's M9 straps under its 16 um pad.
+  The 76 ``VDD`` and 72 ``VSS`` pads that lie wholly on the block give 200
+  and 192 feed points (``signoff/nbf_array.bumps.toml``).
+
+Static IR drop is shared out as 0.5% inside the tile and 2.5% in the top.
+The drops of the two levels add, so each rail stays within 3%. The figures
+hold for the bump grid's phase above, and a copy placed or mirrored so that
+the bumps fall elsewhere on it must be judged again.
+
+==================================== ======== ==========================
+figure                               limit    measured
+==================================== ======== ==========================
+IR drop in the tile                  0.5%     0.09%
+IR drop in the top, from the bumps   2.5%     1.24% (8.7 mV)
+both levels together                 3%       1.33%
+power at TT, workload, one copy      --       186.4 mW
+eight tiles at 8.31 mW               --       66.5 mW
+twelve SRAMs at 5 mW, assumed        --       60 mW
+four copies                          --       745.4 mW
+==================================== ======== ==========================
+
+These come from the sign-off runs S9 (tile) and S10 (top) of the clean
+run R9, on the layout of the release.
+The kit's SRAM view gives only a clock-pin energy, so sign-off counts each
+SRAM at 5 mW, the figure that the specification assumes for a table SRAM
+(4 mW for a buffer SRAM, so the four buffer SRAMs count 4 mW high in all).
+The top's power and IR drop rest on this estimate.
+
+What was not checked
+--------------------
+
+* The kit ships no SRAM layout, so the top's GDS has empty SRAM cells.
+  Sign-off traces them as black boxes at their LEF pins.
+* The SRAM views are typical only and carry no power. Paths into the SRAMs
+  are timed on the typical view with twice the usual derate (10%).
+* The kit has no LVS deck. Sign-off LVS holds each cell's layout to its
+  library's and traces the GDS's metal and vias to every pin, supplies
+  included, and extracts no device.
+* The kit's tech LEF has no antenna rules, and the antenna check was not
+  applicable in S9 and S10.
+* The tightest paths are the port paths at the top: +10.0 ps of setup at
+  SS from ``hld_data[76]`` into the home port register, and +6.6 ps of hold
+  at FF from ``ahb_haddr[4]`` into the AHB slave (S10). 5% on-chip
+  variation on a clock tree of about 560 ps opens a window at every port
+  register that register paths do not see, so the budgets above leave the
+  chip no slack to borrow.
+* The kit's SRAM model ORs each write into the stored word and starts
+  unknown, so a chip simulation must clear every SRAM at time 0 before
+  the tables are written.
