@@ -55,6 +55,12 @@ S9  9b08b74    nbf_tile  sign-off +25.4   0       +10.3 FF  --         0       8
 S10 9b08b74    nbf_array sign-off +10.0   0       +6.6 FF   --         0       6,705.2 (own cells)
                (clean,
                PASS)
+S11 9b08b74    nbf_tile  sign-off +25.4   0       +10.3 FF  --         0       8,582.3
+               (release,
+               PASS)
+S12 9b08b74    nbf_array sign-off +10.0   0       +6.6 FF   --         0       6,705.2 (own cells)
+               (release,
+               PASS)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records

@@ -88,5 +88,19 @@ Our own checks on the same build:
 
 ``runs/signoff.csv`` holds S9's and S10's figures.
 
-Not run in R9: ``make ci``, and the hand-off target, which ran after it on
-the same build.
+After R9, on the same build and commit ``2e60456`` (which adds only the
+recorded figures and documents), ``make handoff`` wrote its 22 views, and
+the sign-off command ran with ``--release`` on each level, each with an
+``--out`` of its own:
+
+::
+
+  SIGNOFF PASS nbf_tile: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults                                          (S11)
+  SIGNOFF PASS nbf_array: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults                                                  (S12)
+
+With ``--release`` the ``record`` check compares the figures with those
+that S9 and S10 recorded, and passed at both levels (16 and 17 items).
+The figures equal S9's and S10's. ``make ci`` ran on ``9949d0c`` in its own
+clone beside S12 and gave 25 passed, 0 open, 0 failed.
