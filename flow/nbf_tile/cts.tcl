@@ -14,12 +14,28 @@ read_sdc $sdc_file
 set_wire_values
 set_dont_use $kit_dont_use
 
+source flow/common/clock_tree.tcl
+
+# CLOCK GATES AT THEIR REGISTERS
+# Each gate goes to the centroid of the registers it clocks, so that its
+# leaves start in their middle.
+set gates [clock_gates]
+set out [open $stage_dir/clock_structure.txt w]
+puts $out [format "clock gates %d, moved %.1f um on average" [llength $gates] [clock_gates_to_centroids $gates]]
+close $out
+detailed_placement
+
 # CLOCK TREE
-# The skew bound keeps the port registers within the 30 ps that sign-off
-# allows around the mean arrival, since the builder otherwise spends skew on
-# timing.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+# The gates' registers span 70 um on average, so the tree under a gate is
+# as wide as the tile's own, and the builder balances the rest to the
+# slowest of them. Leaves of at most 20 registers within 25 um keep one
+# buffer level under most gates, and SLVT buffers take a quarter off every
+# level. A trunk of fixed drivers without the builder's balancing was
+# slower, since the gates crowd around the accumulators and one driver got
+# 38 of them (runs/r10_clock_trees.rst).
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -max_skew 20 -max_sink_slew 45 -apply_ndr root_only
 
 # SCAN ORDER BY CLOCK LEAF
