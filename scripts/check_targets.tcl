@@ -730,11 +730,11 @@ check pins_left {
   edge_check {ahb_* fab_clk} [list on_vertical $::die_x0 $::die_y0 $::die_y1]
 }
 
+# The clock enters on the notch's vertical edge within 2 um of its inner
+# corner.
 check pins_core_clk {
-  if {![llength $::trunk]} {
-    error "no trunk"
-  }
-  edge_check core_clk [list on_horizontal $::die_y0 {*}$::trunk]
+  lassign [notch_edges] x0 y0 x1 y1 corner_x corner_y
+  edge_check core_clk [list on_vertical $corner_x $y0 [expr {$y0 + 2.0}]]
 }
 
 check notch_empty {

@@ -60,16 +60,19 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# The tiles' clock insertion delay comes from their timing views, and the
-# tree builder balances the top's registers to it. The skew bound keeps the
-# port registers within the 30 ps sign-off window around the mean arrival.
-# With buffers up to x12 the tree took 19 levels and 426 to 708 ps; the x16
-# and x24 buffers bring it to 16 levels and 306 to 570 ps at SS, which 5%
-# OCV on the port paths feels less.
+# Clock gates go to the centroid of their registers first. The builder then
+# balances the top's registers to the tiles' registers, whose delay behind
+# the tile pins it takes from the tiles' views. SLVT buffers take a quarter
+# off every level, and leaves of at most 20 registers within 25 um keep one
+# buffer level under a gate.
+source flow/common/clock_tree.tcl
 set cells_before_tree [core_cell_count]
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew 25 -apply_ndr root_only
+set gates [clock_gates]
+set gate_offset [clock_gates_to_centroids $gates]
+detailed_placement
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 25 -max_skew 25 -apply_ndr half
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from
@@ -266,6 +269,7 @@ proc port_register_pins {} {
 
 set out [open $stage_dir/clock_report.txt w]
 puts $out [format "cells added by the tree  %d" $tree_cells]
+puts $out [format "clock gates moved        %.1f um on average" $gate_offset]
 puts $out [format "hold cells               %d" $hold_cells]
 puts $out ""
 set port_pins [port_register_pins]

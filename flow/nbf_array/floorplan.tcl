@@ -253,11 +253,14 @@ set channel_b_x1 [expr {[dict get $column_x D] - 2}]
 
 pin_line [concat [bus imp_data 128] imp_valid imp_last imp_empty imp_ready] \
   M4 vertical $trunk_x1 -1 [expr {$notch_y + 2}] [expr {$die_h - 2}]
+# The clock enters at the inner corner of the notch, the middle of the L,
+# which is the nearest point of the edge to the farthest tiles of both arms.
+pin_line core_clk M4 vertical $trunk_x1 -1 [expr {$notch_y + 0.5}] [expr {$notch_y + 1.5}]
 pin_line [concat frc_valid frc_ready [bus frc_data 116]] \
   M5 horizontal $notch_y -1 [expr {$trunk_x1 + 2}] [expr {$trunk_x1 + 122}]
 pin_line [concat hld_valid hld_ready [bus hld_data 128]] \
   M5 horizontal 0 1 $channel_a_x0 $channel_a_x1
-pin_line [concat [bus scan_in 17] scan_en core_clk core_rst_n scan_mode [bus scan_out 17]] \
+pin_line [concat [bus scan_in 17] scan_en core_rst_n scan_mode [bus scan_out 17]] \
   M5 horizontal 0 1 $channel_b_x0 $channel_b_x1
 pin_line [concat fab_clk fab_rst_n ahb_hsel [bus ahb_haddr 13] [bus ahb_htrans 2] ahb_hwrite \
     [bus ahb_hsize 3] [bus ahb_hwdata 32] ahb_hready [bus ahb_hrdata 32] ahb_hreadyout ahb_hresp] \
