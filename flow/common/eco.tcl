@@ -64,4 +64,4 @@ foreach corner {SS FF} {
     -fields {slew cap fanout} -digits 1 > $stage_dir/hold_$corner.rpt
 }
 
-report_stage
+report_stage final

@@ -45,7 +45,7 @@ proc save_stage {} {
 }
 
 # Results that every stage reports, for comparing stages and runs.
-proc report_stage {} {
+proc report_stage {{when ""}} {
   global stage_dir
   set counts [dict create cells 0 flops 0 clock_gates 0 LVT 0 SLVT 0 area 0.0]
   set block [ord::get_db_block]
@@ -86,10 +86,23 @@ proc report_stage {} {
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $stage_dir/setup_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+  set limits [dict create slew [sta::max_slew_violation_count] \
+    cap [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+  set out [open $stage_dir/summary.txt a]
+  dict for {name count} $limits {
+    puts $out [format "%-12s %12d" ${name}_misses $count]
+  }
+  close $out
+  puts "limit violations: [join [lmap {name count} $limits {format "%s %d" $name $count}] {, }]"
   if {[info commands report_worst_paths] ne ""} {
     report_worst_paths $stage_dir/worst_paths.tsv
   }
   if {$slvt_share > $::slvt_limit} {
     error [format "SLVT share %.3f is over the limit of %.2f" $slvt_share $::slvt_limit]
+  }
+  # Earlier stages may leave misses that a later repair takes up; the last
+  # stage of a level has none left to do so.
+  if {$when eq "final" && [tcl::mathop::+ {*}[dict values $limits]] > 0} {
+    error "limit violations at the last stage, see $stage_dir/limits.rpt"
   }
 }
