@@ -1,21 +1,72 @@
 Notes
 -----
 
-The broadcast wire of each tile of tooth R1 (tiles 4 to 7) is about four
-times that of a left-column tile. A left-column tooth serves two tiles,
-whose broadcast pins face each other across the 25 um channel a few
-microns from the tooth's last stage, so each of the 130 broadcast nets is
-about 35 um long. Tooth R1 serves four tiles, two in a row on each side of
-its channel, and each broadcast net from its last stage (at x 492 to
-506 um) reaches the pins of all four, which lie about 165 um apart along
-the channel. The table counts such a net once for every tile it feeds. The
-longer nets cost R1 about 100 ps of broadcast setup slack, and R1 still
-keeps more than 160 ps at SS.
+We find both routes in the routed netlist. Every SRAM's read data is
+followed forward through gates to register data pins, register by
+register, and each tile's ``bc_`` and ``tbl_`` input pins are then traced
+back along those links to their SRAM. Scan inputs are not followed, and
+the scan enable is held low as in the functional mode. A stage is one
+register-to-register step of a route, and its row covers that tile's bits
+only:
 
-The table return runs from each table SRAM, at the root of its tile's
-tooth in the trunk, through the coefficient stages to one tile, so its
-wire stays between 1,800 and 4,000 um for every tile, and its setup slack
-at SS is between 237 and 310 ps.
+- Setup slack is the worst at SS and hold slack the worst at FF over the
+  stage's end pins, timed only from the stage's own start registers.
+- The last stage ends at the tile pins, where the tile's Liberty view
+  holds the setup and hold of its input register.
+- Wire is the routed length of every net that lies on a path from the
+  stage's start registers to its end pins, buffers included. A net is
+  counted whole for each tile that it serves, so the trunk stages count
+  the same nets for all eight tiles, and a tooth's stages count the same
+  nets for each of its tiles. Per-tile totals therefore overlap and must
+  not be added up across tiles. A net that also carries a scan chain
+  branch, or table 0's read data to the host read register, is counted
+  whole as well.
 
-Hold is met with more than 54 ps on both spines. Neither spine holds the
-least slack of the top, which lies at its own ports.
+The broadcast route carries the 128 ``bc_data`` bits in 6 stages. Stage 1
+starts at both import buffer SRAMs, because the streamer reads either one
+through a 2:1 select, and the select register's own path is not in the
+table. The stages then end at ``trunk1_q``, ``trunk2_q``, ``tooth3_q``,
+``tooth4_q``, ``tooth5_q`` and the tile pins, which matches the 6 cycles
+of the specification. ``bc_valid`` and ``bc_last`` start at the streamer's
+read registers, not at an SRAM, and are not in the tables.
+
+The table return carries the 120 ``tbl_coef`` bits in 4 stages, from the
+tile's own table SRAM through ``coef4_q``, ``coef5_q`` and ``coef6_q`` to
+the tile pins. The index path out, from ``tbl_index`` through ``index1_q``
+and ``index2_q`` to the SRAM address, is traced only to check the round
+trip, which is 3 + 4 = 7 edges for every tile. It is not timed, and its
+wire is not in the totals.
+
+The script stops with an error, and writes no report, if a pin of a route
+is not reached from an SRAM, a register on a route has two feeders, the
+bits of a route differ in stage count, a latency is not 6 (broadcast) or 7
+(table round trip), an end pin has no timed path at either corner, or a
+net of a route has no routed wire.
+
+On the release 1.0 top, the broadcast closes on stage 3, from
+``trunk2_q`` to the first stage of the tooth:
+
+- For tooth R1 (tiles 4 to 7) this stage keeps 117.0 ps at SS. It runs
+  from ``trunk2_q`` at about (235, 277) um in the trunk beside the notch
+  to ``tooth3_q`` at about (318, 101) um below it, through eight buffers on
+  its worst bit, with 56,574 um of wire per tile. The last hop of R1
+  keeps 166.9 to 170.3 ps.
+- For tooth L1 (tiles 0 and 1) stage 3 keeps 195.5 ps.
+- For tooth L2 (tiles 2 and 3) the last hop is the worst stage, at 270.5
+  and 270.9 ps, and stage 3 keeps 344.7 ps.
+
+The broadcast wire per tile is 66,681 um for L2, 91,373 um for L1 and
+127,063 to 129,090 um for R1. Stages 1 and 2 in the trunk are the same
+for every tile, at 304.6 and 376.6 ps of setup slack.
+
+The table return keeps 237.6 ps or more at SS. Its worst stage is the
+last hop for tiles 0 to 5 (237.6 ps at tile 1), ``coef4_q`` to
+``coef5_q`` for tile 6 (289.3 ps) and ``coef5_q`` to ``coef6_q`` for tile 7
+(273.7 ps). Its wire runs from 20,937 um (tile 4) to 49,299 um (tile 7)
+per tile.
+
+Hold at FF is met on every stage. The least is 19.0 ps on the table
+return (tile 4, ``coef4_q`` to ``coef5_q``) and 22.3 ps on the broadcast
+(tooth L2, ``tooth4_q`` to ``tooth5_q``). The SRAM stages keep 132 ps or
+more. Both routes keep far more setup slack than the top's worst path,
+which the release run records at 3.8 ps at SS.
