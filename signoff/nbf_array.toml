@@ -31,11 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
-# The kit's SRAM view gives only a clock-pin energy, so each SRAM adds the
-# 5 mW that the specification assumes for a table SRAM, above the 4 mW of a
-# buffer SRAM. IR figures at the top are estimates for that reason.
+# The kit's SRAM view carries a clock-pin energy, which reads 4.09 to
+# 4.10 mW for each SRAM on the workload. The addition is per master, so
+# every SRAM comes to 5.0 mW, the specification's figure for a table SRAM.
+# The four buffer SRAMs are then 1 mW each above their 4 mW, and the IR
+# figures at the top are estimates for that reason.
 [power]
-macro_mw.fakeram_256x128 = 5.0
+macro_mw.fakeram_256x128 = 0.9
 
 # The slave answers IDLE and BUSY alike, with OKAY and no wait, so it reads
 # only the bit that marks a transfer.
