@@ -30,10 +30,11 @@ detailed_placement
 # as wide as the tile's own, and the builder balances the rest to the
 # slowest of them. Leaves of at most 20 registers within 25 um keep one
 # buffer level under most gates, and SLVT buffers take a quarter off every
-# level. A trunk of fixed drivers without the builder's balancing was
-# slower, since the gates crowd around the accumulators and one driver got
-# 38 of them (runs/r10_clock_trees.rst).
-set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# level. Leaves from x6f up, and x24 at the root only, take a tenth off the
+# ungated buffers' power against x8 to x24. A trunk of fixed drivers
+# without the builder's balancing was slower, since the gates crowd around
+# the accumulators and one driver got 38 of them (runs/r11_clock_trees.rst).
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -max_skew 20 -max_sink_slew 45 -apply_ndr root_only
