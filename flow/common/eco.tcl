@@ -39,7 +39,15 @@ set_routing_layers -signal $eco_signal_layers
 set_global_routing_layer_adjustment $eco_signal_layers $eco_layer_adjustment
 global_route
 global_route -start_incremental
+# A level may aim the repair further at some paths, and its own constraints
+# are read again after it.
+if {[llength [info procs eco_hold_view]]} {
+  eco_hold_view
+}
 repair_hold 5 -max_buffer_percent 2
+if {[llength [info procs eco_hold_view]]} {
+  read_sdc $eco_sdc
+}
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -106,3 +106,27 @@ proc report_stage {{when ""}} {
     error "limit violations at the last stage, see $stage_dir/limits.rpt"
   }
 }
+
+# HOLD VIEW OF THE INPUTS
+# For a repair alone, inputs are taken to change a margin earlier than the
+# constraints say. Each input goes to the first clock in the list whose
+# name pattern it matches. Reading the constraints again ends it. Outputs
+# leave registers through at least one cell and keep their hold without it.
+proc input_hold_view {margin clock_patterns} {
+  set ports [dict create]
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {[llength [get_clocks -quiet $name]]} {
+      continue
+    }
+    foreach {clock pattern} $clock_patterns {
+      if {[regexp $pattern $name]} {
+        dict lappend ports $clock $port
+        break
+      }
+    }
+  }
+  dict for {clock inputs} $ports {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $inputs
+  }
+}

@@ -38,13 +38,20 @@ stage_time global_route $start
 # Slew and load were repaired at placement. A second repair_design here
 # buffered 16,800 nets that cross the tiles for sharper edges, which no
 # limit asks for, so only timing is repaired.
-# The 10 ps of setup margin covers the few picoseconds by which the router
-# reads port paths better than sign-off timing.
+# The 35 ps of setup margin is the 30 ps that the port paths are to keep in
+# sign-off, and a few picoseconds by which the router reads them better.
+# Register paths of the top keep more than that after the tree.
 set start [clock seconds]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+# The inputs' hold is repaired for 7 ps more than the registers', since
+# sign-off asks 10 ps of them at FF and extracted wires read up to 4 ps
+# below the router's estimate. The AHB slave's ports and chain 16 run on
+# fab_clk.
+input_hold_view 7 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
+repair_timing -setup -setup_margin 35
 repair_hold 5 -max_buffer_percent 40
+read_sdc $sdc_file
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
