@@ -59,20 +59,74 @@ foreach inst [$block getInsts] {
   lappend ram_clocks $iterm
 }
 
-# CLOCK TREES
-# Clock gates go to the centroid of their registers first. The builder then
-# balances the top's registers to the tiles' registers, whose delay behind
-# the tile pins it takes from the tiles' views. SLVT buffers take a quarter
-# off every level, and leaves of at most 20 registers within 25 um keep one
-# buffer level under a gate.
+# TILE CLOCK BRANCH
+# The eight tiles are the main sinks, and their own trees take about 185 ps
+# at SS. They get a branch of their own from the pin at the notch corner:
+# west along the middle of the trunk, down and up past SRAM column A to the
+# teeth of the left column, and over tile 6 into tooth R1. Each node is a point
+# in um and its parent. Every tile pin is four buffers from the pin, with
+# 104 to 128 um of wire between two of them; a fifth buffer on each path
+# cost more in its own delay than it saved in wire. The near end of tooth
+# R1 is padded to four stages, and its tiles still see the clock before the
+# others, since their wire is 165 um shorter.
 source flow/common/clock_tree.tcl
 set cells_before_tree [core_cell_count]
+set clock_net [[$block findBTerm core_clk] getNet]
+set branch_nodes {
+  root     {308 206} pin
+  west     {197 206} root
+  l1_trunk {170 120} west
+  l1_tooth { 85  92} l1_trunk
+  l2_trunk {170 290} west
+  l2_tooth { 85 317} l2_trunk
+  r1_root  {330 100} root
+  r1_pad   {360 100} r1_root
+  r1_near  {389 100} r1_pad
+  r1_mid   {450 100} r1_root
+  r1_far   {554 100} r1_mid
+}
+set branch {}
+foreach {name point parent} $branch_nodes {
+  set input [expr {$parent eq "pin" ? $clock_net : [clock_output [dict get $branch $parent]]}]
+  set location [lmap value $point {expr {round($value * $dbu)}}]
+  dict set branch $name [clock_buffer clkbuf_tile_$name BUFx24_ASAP7_75t_SL $input $location]
+}
+set branch_leaves [lmap name {l1_tooth l2_tooth r1_near r1_far} {dict get $branch $name}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nbf_tile"} {
+    continue
+  }
+  set pin [[$inst findITerm core_clk] getBBox]
+  set point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set leaf [lindex $branch_leaves [clock_nearest $point [lmap leaf $branch_leaves {clock_center $leaf}]]]
+  clock_move_sinks [list $inst] core_clk [clock_output $leaf]
+}
+detailed_placement
+# The branch's long wires go on M6 and M7, whose resistance is 12 ohm/um
+# against 19 on M5.
+dict for {name inst} $branch {
+  set net [[clock_output $inst] getName]
+  set_net_routing -layers M6-M7 [get_nets $net]
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets $net]
+}
+
+# REGISTER TREES
+# Clock gates go to the centroid of their registers first. The builder then
+# balances the top's registers to the tiles' registers, whose delay behind
+# the fixed branch it takes from the tiles' views. The register trees have
+# time to spare, since the tiles set the latency, and the builder pads them
+# in the trunk, which toggles every cycle. Buffers from x4 up pad with less
+# power than the x8 to x24 of a first try (about 4.4 against 5.3 mW of
+# ungated buffers at TT, and 7 ps less latency).
 set gates [clock_gates]
 set gate_offset [clock_gates_to_centroids $gates]
 detailed_placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 -max_skew 25 -apply_ndr half
+set branch_input [[[dict get $branch root] findITerm A] getNet]
+puts "tile branch fed from [$branch_input getName]"
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from
