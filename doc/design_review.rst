@@ -156,3 +156,85 @@ ones, in the sign-off command's gate simulation: all 22 pass at the tile
      - ``imp_empty`` marks a beat with ``imp_last`` that carries no atom; the
        streamer broadcasts the end flag alone.
      - ``test=short_jobs``: empty jobs between normal jobs.
+
+Review of the clock structure of release 1.1
+--------------------------------------------
+
+The clocking section of the specification was rewritten for release 1.1
+(the tile's tree, the pin at the notch corner, the tiles' own branch at the
+top) and reviewed in the same way, by working cases through the changed
+plan against the requirements. The faults it showed, and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The top's registers are balanced to the tiles' registers, so their
+       latency is the branch to the tile pins plus the tile's insertion.
+       With the first tile pin at 222 ps, even a tile at its 170 ps target
+       gives 392 ps against the top's 380 ps.
+     - The specification gives the branch a target of its own (210 ps to
+       the latest tile pin) and derives the top's figure from the two.
+     - Clock tree report at each tree stage; sign-off figure
+       ``clock_arrival_core_clk_func_SS_ns`` of both levels (``runs/``).
+   * - C2
+     - medium
+     - The port targets (+30 ps setup, +10 ps hold) do not follow from a
+       shorter tree alone. The flow repaired every path to 10 ps of setup
+       and 5 ps of hold, so the ports would settle near those figures.
+     - The top repairs setup on the global routes with a 35 ps margin, and
+       its eco stage repairs the ports' hold for 12 ps, in the flow alone.
+     - Sign-off slack of the top (``runs/r11_clock_trees.rst``).
+   * - C3
+     - medium
+     - The plan let one copy take the whole 120 ps of skew across the
+       hierarchy, which leaves the chip's tree nothing between copies.
+     - The block keeps 60 ps and leaves the rest to the chip.
+     - Own flat timing, skew reported at SS and FF.
+   * - C4
+     - high
+     - The new pin at the notch corner can only be reached through the
+       router's area, since the block's obstructions cover the L. A chip
+       wire must cross at least 204 um of the router's layout.
+     - The router's layout brings ``core_clk`` to the corner on M4 and
+       clocks its own port registers from there; the integration note says
+       so, with the latencies at SS and FF.
+     - ``doc/integration.rst``; the target check ``pins_core_clk``.
+   * - C5
+     - low
+     - "The same number of stages to every tile pin" was not met as first
+       built (six at the near end of tooth R1), and stage counts alone do
+       not balance wires of 227 and 392 um.
+     - The plan limits the spread of the tile pins' arrivals (35 ps) and
+       the report gives each tile's arrival.
+     - Clock tree report of the top (``macro clock pins``).
+   * - C6
+     - low
+     - The distances were wrong: the farthest tile pins are 358 um (tile 0)
+       and 368 um (tile 5) from the corner, and 521 um from the foot of
+       the trunk to tile 3, not 345 and 509 um.
+     - Corrected in the specification.
+     - --
+   * - C7
+     - low
+     - Chains relinked by clock leaf cannot keep every link within one
+       leaf: a tile chain of 3,116 flops crosses some 155 leaves, and each
+       top chain crosses between the levels three times.
+     - The plan says "where it can", and links between leaves or levels are
+       repaired for hold in the flow's constraints, which leave the scan
+       enables free.
+     - Sign-off hold in ``shift`` at FF; own scan shift simulation.
+
+Not shown as faults: the port windows at 380 and 417 ps against the
+budgets, the flat skew with the tile pins within 100 ps of each other, the
+SRAM clocks fed ahead of the registers (an early SRAM clock helps the read
+path and costs the write path only what it gives up of 610 ps), the tile's
+register and gate counts, and the SLVT share of the new clock buffers.

@@ -393,7 +393,8 @@ reason from a report, a review or a failing test, and names it in its commit.
 
 Pin edges: ``imp_`` on the notch's vertical edge, ``frc_`` on the notch's
 horizontal edge, ``hld_`` and ``scan_`` on the bottom edge, ``ahb_`` and
-``fab_clk`` on the left edge, ``core_clk`` at the foot of the trunk.
+``fab_clk`` on the left edge, ``core_clk`` at the inner corner of the notch
+(from release 1.1; it entered at the foot of the trunk before).
 
 Layers: tiles route on M1 to M5 with power pins on M5. The top routes signals
 on M1 to M7 (over the tiles on M6 and M7) and keeps M8 and M9 for power. The
@@ -412,11 +413,67 @@ SRAM, and figures that rest on this are estimates.
 Clocks
 ~~~~~~
 
-``core_clk`` enters at the foot of the trunk, and its tree follows the trunk
-and the teeth. The tiles' insertion delay comes from their own timing views,
-and the top balances its registers to it. SRAM clock pins join the register
-tree after the tree is built. ``fab_clk`` enters on the left edge next to the
-AHB slave. The skew of ``core_clk`` across both levels is at most 120 ps.
+``core_clk`` is designed for insertion delay at both levels. The top's
+registers are balanced to the tiles' registers, so their latency is the
+delay of the top's branch to the tile pins plus the tile's own insertion
+delay. It matters at the ports, since the 5% on-chip variation opens a
+window of about a tenth of the latency at every port register (38 ps at
+380 ps), and to chip integration, which must clock the router's port
+registers that much after each copy's pin.
+
+=================================================== ==================
+figure at SS                                        target
+=================================================== ==================
+tile: mean insertion from its ``core_clk`` pin      at most 170 ps
+top: branch to the latest tile pin                  at most 210 ps
+top: mean arrival at the top's registers            at most 380 ps
+spread of the arrivals at the eight tile pins       at most 35 ps
+top port paths in sign-off                          setup +30 ps, hold
+                                                    +10 ps at FF
+skew across both levels, flat timing                at most 60 ps
+=================================================== ==================
+
+The top's target follows from the other two: 170 ps in the tile and 210 ps
+to the tile pins. The block keeps 60 ps of the 120 ps of skew that the
+requirements allow across the hierarchy, and leaves the rest to the chip's
+tree between the copies.
+
+In the tile, the clock pin is in the middle of the north edge, which faces
+the spine. The 146 clock gates clock 82 registers each on average, and a
+gate's registers spread over 70 um (half perimeter), since placement follows
+the data. Each gate is therefore moved to the centroid of its registers
+before the tree is built, and the tree under a gate is built from clusters
+of at most 20 registers within 25 um, which keeps one buffer level under
+most gates. The tree builder balances the gated branches and the 433
+ungated registers within 20 ps. Clock buffers are SLVT; they are about 1,300
+cells, 3% of the tile's, well inside the 25% SLVT share.
+
+At the top, ``core_clk`` enters on the notch's vertical edge just above its
+inner corner. The farthest tile pins are 358 um (tile 0) and 368 um (tile
+5) from the corner, against 521 um from the foot of the trunk to tile 3,
+and the measured tree of release 1.0 showed the distance to the tiles
+setting the latency. The corner faces the router, so the router's layout
+brings ``core_clk`` to the pin on M4 and clocks its own port registers from
+there (``integration.rst``).
+
+The tiles are the main sinks and get a branch of their own: a root buffer
+at the pin, repeaters on the free channels of the trunk, and drivers in
+each tooth's channel next to the tile pins, five buffers from the pin to
+every tile pin, with no wire between two of them longer than 111 um. The
+branch's cells are fixed before the register tree is built. The tree
+builder then makes the trees of the top's registers and gates, balanced to
+the tiles' registers behind the branch, whose delay it takes from the
+tiles' timing views. It balances to the earliest tile, so the spread at the
+tile pins is held by speeding up the far paths rather than by padding the
+near ones. Every SRAM clock pin gets a buffer beside it after the tree is
+built, fed two levels above an ungated leaf, so that the SRAMs see the
+clock before the registers. ``fab_clk`` enters on the left edge next to the
+AHB slave.
+
+Scan chains are linked again by clock leaf once the trees are built, so
+that a link from ``QN`` to ``SI`` runs between registers of one leaf where
+it can. Links between leaves, and between the levels, are repaired for hold
+in the flow's constraints, which leave the scan enables free.
 
 Timing budgets
 ~~~~~~~~~~~~~~
