@@ -116,14 +116,15 @@ dict for {name inst} $branch {
 # balances the top's registers to the tiles' registers, whose delay behind
 # the fixed branch it takes from the tiles' views. The register trees have
 # time to spare, since the tiles set the latency, and the builder pads them
-# in the trunk, which toggles every cycle. Buffers from x4 up pad with less
-# power than the x8 to x24 of a first try (about 4.4 against 5.3 mW of
-# ungated buffers at TT, and 7 ps less latency).
+# in the trunk, which toggles every cycle. Small LVT buffers pad with a
+# quarter less power than SLVT ones (4.0 against 5.3 mW of ungated buffers
+# at TT for x8 to x24 in SLVT), and SLVT is kept for x12 and x16f, which
+# drive the long nets.
 set gates [clock_gates]
 set gate_offset [clock_gates_to_centroids $gates]
 detailed_placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -buf_list {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 -max_skew 25 -apply_ndr half
 set branch_input [[[dict get $branch root] findITerm A] getNet]
 puts "tile branch fed from [$branch_input getName]"
