@@ -1,30 +1,30 @@
 name,figure,value
 nbf_array,bench_import_atoms_per_kcycle,1000
 nbf_array,bench_pair_forces_per_kcycle,8000
-nbf_array,cell_area_um2,6705.23
+nbf_array,cell_area_um2,6683.28
 nbf_array,core_area_um2,257369
 nbf_array,die_area_um2,259617
 nbf_array,excepted_endpoints,920
 nbf_array,exceptions,12
-nbf_array,hold_slack_ns,0.006562
+nbf_array,hold_slack_ns,0.009218
 nbf_array,max_delays_ns,0.68
 nbf_array,period_ns,0.68
-nbf_array,power_mw,186.357
-nbf_array,setup_slack_ns,0.009999
-nbf_array,synth_cells,22768
+nbf_array,power_mw,126.363
+nbf_array,setup_slack_ns,0.026836
+nbf_array,synth_cells,22518
 nbf_array,timed_endpoints,51494
-nbf_array,wire_length_um,1.12103e+06
+nbf_array,wire_length_um,1.12414e+06
 nbf_tile,bench_import_atoms_per_kcycle,1000
 nbf_tile,bench_pair_forces_per_kcycle,8000
-nbf_tile,cell_area_um2,8582.3
+nbf_tile,cell_area_um2,8464.59
 nbf_tile,core_area_um2,11880
 nbf_tile,die_area_um2,12214.4
 nbf_tile,excepted_endpoints,0
 nbf_tile,exceptions,4
-nbf_tile,hold_slack_ns,0.010303
+nbf_tile,hold_slack_ns,0.010524
 nbf_tile,period_ns,0.68
-nbf_tile,power_mw,8.30657
-nbf_tile,setup_slack_ns,0.02544
+nbf_tile,power_mw,6.99947
+nbf_tile,setup_slack_ns,0.018772
 nbf_tile,synth_cells,40878
 nbf_tile,timed_endpoints,50340
-nbf_tile,wire_length_um,267991
+nbf_tile,wire_length_um,267123
