@@ -130,6 +130,7 @@ help:
 	@echo "make vt-mix               SLVT share of each level's routed netlist and of the whole"
 	@echo "make doc-spine            doc/spine_report.rst from the routed top"
 	@echo "make LEVEL-census         cells that layout added to a level, by purpose"
+	@echo "make LEVEL-clock-report   clock arrival by tree role, gates against their registers, clock power by role"
 	@echo "make handoff              every view for chip integration in build/handoff, with MANIFEST.tsv"
 	@echo "make ci                   every check that CI runs (scripts/ci.sh)"
 	@echo "make signoff              every level to GDS, the sign-off command on each, and our own checks"
@@ -242,6 +243,27 @@ $(1)-census: $(1)-$(call last_stage,$(1))
 	  --tsv $(BUILD)/$(1)/$(call last_stage,$(1))/census.tsv
 endef
 $(foreach level,$(LEVELS),$(eval $(call census_rule,$(level))))
+
+# CLOCK TREE REPORT
+# Arrival by tree role and the clock gates against their registers, at SS
+# on the last stage's database and SPEF, and clock power by role from the
+# sign-off power table where there is one.
+define clock_report_rule
+.PHONY: $(1)-clock-report
+$(1)-clock-report: $(1)-$(call last_stage,$(1))
+	@mkdir -p $(BUILD)/$(1)/clock_report
+	@LEVEL=$(1) CORNER=SS DB=$(BUILD)/$(1)/$(call last_stage,$(1))/$(1).odb \
+	  SPEF=$(BUILD)/$(1)/$(call last_stage,$(1))/$(1).spef MACRO_LIBS="$(MACRO_LIBS_SS_$(1))" \
+	  OUT_DIR=$(BUILD)/$(1)/clock_report $(PNR_COMMAND) scripts/clock_tree_report.tcl \
+	  > $(BUILD)/$(1)/clock_report/run.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/$(1)/clock_report/run.log >&2; echo "clock report failed" >&2; exit 1; }
+	@cat $(BUILD)/$(1)/clock_report/clock_tree.txt
+	@if [ -f $(BUILD)/signoff/$(1)/power/instances.tsv ]; then \
+	  python3 scripts/clock_power.py --power $(BUILD)/signoff/$(1)/power/instances.tsv \
+	    --cells $(BUILD)/$(1)/clock_report/clock_cells.tsv --out $(BUILD)/$(1)/clock_report/clock_power.txt; \
+	else echo "no sign-off power table for $(1): clock power left out"; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_report_rule,$(level))))
 
 # HANDOFF
 include mk/handoff.mk

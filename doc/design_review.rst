@@ -197,7 +197,10 @@ them:
      - medium
      - The plan let one copy take the whole 120 ps of skew across the
        hierarchy, which leaves the chip's tree nothing between copies.
-     - The block keeps 60 ps and leaves the rest to the chip.
+     - The block keeps 70 ps and leaves 50 ps to the chip. A first share
+       of 60 ps was missed by the near tiles of tooth R1 (63.3 ps, flat
+       timing of the release build), since padding them made every register
+       of the top later.
      - Own flat timing, skew reported at SS and FF.
    * - C4
      - high

@@ -430,13 +430,15 @@ top: mean arrival at the top's registers            at most 380 ps
 spread of the arrivals at the eight tile pins       at most 35 ps
 top port paths in sign-off                          setup +30 ps, hold
                                                     +10 ps at FF
-skew across both levels, flat timing                at most 60 ps
+skew across both levels, flat timing                at most 70 ps
 =================================================== ==================
 
 The top's target follows from the other two: 170 ps in the tile and 210 ps
-to the tile pins. The block keeps 60 ps of the 120 ps of skew that the
-requirements allow across the hierarchy, and leaves the rest to the chip's
-tree between the copies.
+to the tile pins. The block keeps 70 ps of the 120 ps of skew that the
+requirements allow across the hierarchy, and leaves 50 ps to the chip's
+tree between the copies. The near tiles of tooth R1 take most of the
+block's share, since their pins see the clock about 30 ps before the far
+ones.
 
 In the tile, the clock pin is in the middle of the north edge, which faces
 the spine. The 146 clock gates clock 82 registers each on average, and a
@@ -458,14 +460,15 @@ there (``integration.rst``).
 
 The tiles are the main sinks and get a branch of their own: a root buffer
 at the pin, repeaters on the free channels of the trunk, and drivers in
-each tooth's channel next to the tile pins, five buffers from the pin to
-every tile pin, with no wire between two of them longer than 111 um. The
-branch's cells are fixed before the register tree is built. The tree
+each tooth's channel next to the tile pins, four buffers from the pin to
+every tile pin, and 104 to 128 um of wire between two of them, routed on
+M6 and M7. The branch's cells are fixed before the register tree is built. The tree
 builder then makes the trees of the top's registers and gates, balanced to
 the tiles' registers behind the branch, whose delay it takes from the
 tiles' timing views. It balances to the earliest tile, so the spread at the
 tile pins is held by speeding up the far paths rather than by padding the
-near ones. Every SRAM clock pin gets a buffer beside it after the tree is
+near ones. The register trees pad with small LVT buffers, which cost less
+power than SLVT ones, and use SLVT for their long nets. Every SRAM clock pin gets a buffer beside it after the tree is
 built, fed two levels above an ungated leaf, so that the SRAMs see the
 clock before the registers. ``fab_clk`` enters on the left edge next to the
 AHB slave.

@@ -43,30 +43,26 @@ bits of a route differ in stage count, a latency is not 6 (broadcast) or 7
 (table round trip), an end pin has no timed path at either corner, or a
 net of a route has no routed wire.
 
-On the release 1.0 top, the broadcast closes on stage 3, from
-``trunk2_q`` to the first stage of the tooth:
+On the release 1.1 top, the broadcast closes on stage 3, from
+``trunk2_q`` to the first stage of the tooth, for tooth R1 and tooth L1:
 
-- For tooth R1 (tiles 4 to 7) this stage keeps 117.0 ps at SS. It runs
-  from ``trunk2_q`` at about (235, 277) um in the trunk beside the notch
-  to ``tooth3_q`` at about (318, 101) um below it, through eight buffers on
-  its worst bit, with 56,574 um of wire per tile. The last hop of R1
-  keeps 166.9 to 170.3 ps.
-- For tooth L1 (tiles 0 and 1) stage 3 keeps 195.5 ps.
-- For tooth L2 (tiles 2 and 3) the last hop is the worst stage, at 270.5
-  and 270.9 ps, and stage 3 keeps 344.7 ps.
+- For tooth R1 (tiles 4 to 7) this stage keeps 136.8 ps at SS. It runs
+  from ``trunk2_q`` in the trunk beside the notch to ``tooth3_q`` below
+  it. The 1.0 top kept 117.0 ps there.
+- For tooth L1 (tiles 0 and 1) stage 3 keeps 250.5 ps.
+- For tooth L2 (tiles 2 and 3) the last hop is the worst stage, at 262.2
+  and 262.5 ps.
 
-The broadcast wire per tile is 66,681 um for L2, 91,373 um for L1 and
-127,063 to 129,090 um for R1. Stages 1 and 2 in the trunk are the same
-for every tile, at 304.6 and 376.6 ps of setup slack.
+The broadcast wire per tile is 68,006 um for L2, 90,320 um for L1 and
+128,309 to 131,135 um for R1. Stages 1 and 2 in the trunk are the same
+for every tile, at 310.6 and 372.2 ps of setup slack.
 
-The table return keeps 237.6 ps or more at SS. Its worst stage is the
-last hop for tiles 0 to 5 (237.6 ps at tile 1), ``coef4_q`` to
-``coef5_q`` for tile 6 (289.3 ps) and ``coef5_q`` to ``coef6_q`` for tile 7
-(273.7 ps). Its wire runs from 20,937 um (tile 4) to 49,299 um (tile 7)
-per tile.
+The table return keeps 275.5 ps or more at SS. Its worst stage is the last
+hop for tiles 0 to 6 (280.2 ps at tile 1) and ``coef5_q`` to ``coef6_q``
+for tile 7 (275.5 ps). Its wire runs from 20,860 um (tile 4) to 49,394 um
+(tile 7) per tile.
 
-Hold at FF is met on every stage. The least is 19.0 ps on the table
-return (tile 4, ``coef4_q`` to ``coef5_q``) and 22.3 ps on the broadcast
-(tooth L2, ``tooth4_q`` to ``tooth5_q``). The SRAM stages keep 132 ps or
-more. Both routes keep far more setup slack than the top's worst path,
-which the release run records at 3.8 ps at SS.
+Hold at FF is met on every stage. The least is 20.3 ps on the broadcast
+(tooth L2, ``tooth4_q`` to ``tooth5_q``) and 20.4 ps on the table return
+(tile 4, ``coef4_q`` to ``coef5_q``). Both routes keep far more setup
+slack than the top's worst path, the ``frc_ready`` port.

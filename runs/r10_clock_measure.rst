@@ -92,3 +92,8 @@ Causes
 * Top: the distance from the pin to the tiles and the tiles' own 250 ps
   set the latency of every register, and the builder reaches that latency
   with up to 18 levels of ungated buffers.
+
+Both scripts were seen to fail on a bad input: the report stops with an
+error on a missing database, and ``clock_power.py`` exits 1 when a clock
+cell of the list has no row in the power table. ``make LEVEL-clock-report``
+runs both on a level's last stage.
