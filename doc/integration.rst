@@ -9,6 +9,24 @@ and the node router of each copy sits in its notch. A copy runs on
 netlist, SPEF, the plain SDC of each mode, the tile's views and the sign-off
 configurations).
 
+Release 1.1
+-----------
+
+Release 1.1 re-hardens both levels with clock trees designed for insertion
+delay, and keeps the RTL, the outline, the port budgets and the supply
+pins of 1.0. Integration must take again:
+
+* every view of both levels (``make handoff``): GDS, the abstract LEF and
+  the Liberty views at SS, TT and FF of the tile, whose insertion delay fell
+  from 250.5 to 181.5 ps at SS, and the GDS, abstract LEF, DEF, netlist,
+  SPEF and SDC of the top;
+* the ``core_clk`` pin, which moved from the bottom edge to the notch's
+  inner corner (Pins, and Clocks and resets, below);
+* the clock latencies at which the router's and the AHB master's port
+  registers must be clocked (Clocks and resets);
+* the power figures, which now count each SRAM at 5.0 mW (Power and IR
+  drop).
+
 Outline and placement
 ---------------------
 
@@ -61,9 +79,11 @@ notch, horizontal ``frc_valid``, ``frc_ready``,         M5    118   x 313.548 to
 (y 205.470)       ``frc_data[115:0]``
 bottom (y 0)      ``hld_valid``, ``hld_ready``,         M5    130   x 179.868 to 214.668
                   ``hld_data[127:0]``
-bottom (y 0)      ``scan_in[16:0]``, ``scan_en``,       M5    38    x 252.732 to 286.860
-                  ``core_clk``, ``core_rst_n``,
-                  ``scan_mode``, ``scan_out[16:0]``
+bottom (y 0)      ``scan_in[16:0]``, ``scan_en``,       M5    37    x 252.732 to 286.860
+                  ``core_rst_n``, ``scan_mode``,
+                  ``scan_out[16:0]``
+notch corner      ``core_clk``                          M4    1     y 206.460
+(x 311.040)
 left (x 0)        ``fab_clk``, ``fab_rst_n``, ``ahb_*`` M4    89    y 185.004 to 225.516
 whole L           ``VDD``, ``VSS``, 1.9 um straps       M9    105   every 6 um per rail
                                                               each
@@ -107,32 +127,48 @@ The ports are registered next to their pins:
 Clocks and resets
 -----------------
 
-``core_clk`` enters on the bottom edge at the foot of the SRAM trunk (x
-269.340), and its tree follows the trunk and the teeth to the tiles, whose
-own trees sit behind their ``core_clk`` pins. ``fab_clk`` enters on the left
-edge (y 185.004) next to the AHB slave. The two clocks are asynchronous.
+From release 1.1, ``core_clk`` enters on M4 on the notch's vertical edge,
+0.99 um above its inner corner, where it entered on the bottom edge at the
+foot of the SRAM trunk (x 269.340) before. The corner is 368 um
+(Manhattan) from the farthest tile pin, against 521 um from the old pin,
+and the tiles' distance set the latency of every register (runs R10 and
+R11). The block's obstructions cover the L, so the chip's ``core_clk``
+reaches the pin through the router's area in the notch: the router's
+layout must bring it to the corner on M4, keeping a track free for it, and
+clock its own ``imp_`` and ``frc_`` port registers from there.
 
-=============================== ================= =================
-figure (ps), sign-off run S10    SS                FF
-=============================== ================= =================
-``core_clk`` mean arrival at    561.0             359.9
-the top's 10,119 registers
-``core_clk`` skew in the top    32.5              --
-port registers from that mean   at most 16.5      --
-``fab_clk`` mean arrival at     71.4              43.5
+Inside, a fixed branch of four buffers takes ``core_clk`` from the pin to
+the eight tile pins, and the top's registers are balanced to the tiles'
+registers behind them. ``fab_clk`` enters on the left edge (y 185.004) next
+to the AHB slave, as before. The two clocks are asynchronous.
+
+=============================== =========== =========== ===========
+figure (ps)                     1.0, SS     1.1, SS     1.1, FF
+=============================== =========== =========== ===========
+``core_clk`` mean arrival at    561.0       361.8       240.4
+the top's registers
+``core_clk`` at the tile pins   --          165 to 197  --
+(routed, own report)
+insertion delay of the tile     250.5       181.5       117.8
+(from its pin)
+``core_clk`` skew in the top    32.5        40.3        --
+``fab_clk`` mean arrival at     71.4        68.7        43.8
 its 105 registers
-``core_clk`` skew, both levels  54.0              36.4
-(own flat timing, R9)
-=============================== ================= =================
+``core_clk`` skew, both levels  54.0        63.3        50.3
+(own flat timing)
+=============================== =========== =========== ===========
+
+The 1.0 figures come from S9, S10 and R9, and those of 1.1 from the clean
+run R12 (S17 for the tile, S18 for the top, and its own checks).
 
 The chip's tree must reach the ``core_clk`` pins of the four copies with
 matched latency. The skew of ``core_clk`` across both levels is held to
-120 ps, and one copy uses 54.0 ps at SS and 36.4 ps at FF, which leaves
-66.0 ps and 83.6 ps for the difference between the copies' pins. Since the
-port budgets count from the mean arrival, the node router's registers on
-the ``imp_`` and ``frc_`` ports must see ``core_clk`` 561.0 ps (SS) and
-359.9 ps (FF) after the copy's pin, and the AHB master's registers must see
-``fab_clk`` 71.4 ps and 43.5 ps after it.
+120 ps, of which a copy keeps 70 ps and uses 63.3 ps at SS, so at least
+50 ps remain for the difference between the copies' pins. Since the port
+budgets count from the mean arrival, the node router's registers on the
+``imp_`` and ``frc_`` ports must see ``core_clk`` 361.8 ps (SS) and
+240.4 ps (FF) after the copy's pin, and the AHB master's registers must
+see ``fab_clk`` 68.7 ps and 43.8 ps after it.
 
 Both resets are active low and synchronous, so each clock must run while
 its reset is held. A reset of one clock domain alone does this at the
@@ -204,43 +240,58 @@ The drops of the two levels add, so each rail stays within 3%. The figures
 hold for the bump grid's phase above, and a copy placed or mirrored so that
 the bumps fall elsewhere on it must be judged again.
 
-==================================== ======== ==========================
-figure                               limit    measured
-==================================== ======== ==========================
-IR drop in the tile                  0.5%     0.09%
-IR drop in the top, from the bumps   2.5%     1.24% (8.7 mV)
-both levels together                 3%       1.33%
-power at TT, workload, one copy      --       186.4 mW
-eight tiles at 8.31 mW               --       66.5 mW
-twelve SRAMs at 5 mW, assumed        --       60 mW
-four copies                          --       745.4 mW
-==================================== ======== ==========================
+==================================== ======== =============== ===============
+figure                               limit    1.0 (S9, S10)   1.1 (S17, S18)
+==================================== ======== =============== ===============
+IR drop in the tile                  0.5%     0.09%           0.10%
+IR drop in the top, from the bumps   2.5%     1.24%           2.27%
+both levels together                 3%       1.33%           2.37%
+==================================== ======== =============== ===============
 
-These come from the sign-off runs S9 (tile) and S10 (top) of the clean
-run R9, on the layout of the release.
-The kit's SRAM view gives only a clock-pin energy, so sign-off counts each
-SRAM at 5 mW, the figure that the specification assumes for a table SRAM
-(4 mW for a buffer SRAM, so the four buffer SRAMs count 4 mW high in all).
-The top's power and IR drop rest on this estimate.
+Power at TT on the workload, one copy, by part:
+
+==================================== =============== ===============
+part                                 1.0 (S9, S10)   1.1 (S17, S18)
+==================================== =============== ===============
+eight tiles                          66.5            56.0
+of them clock buffers                29.4            19.2
+twelve SRAMs, as counted             109.2           60.0
+the top's own cells                  10.7            10.4
+of them clock buffers                5.0             4.54
+one copy                             186.4           126.4
+four copies                          745.4           505.5
+==================================== =============== ===============
+
+Figures are in mW. The kit's SRAM view carries a clock-pin energy that
+comes to 4.09 to 4.10 mW for each SRAM on the workload, and the sign-off
+configuration adds a fixed figure for each instance of the SRAM's master.
+In 1.0 that was 5 mW, so each SRAM counted about 9.1 mW, not the 5 mW that
+the 1.0 notes claimed. From 1.1 the figure is 0.9 mW, so each SRAM counts
+5.0 mW: the specification's figure for a table SRAM, and 1 mW above its
+4 mW for each of the four buffer SRAMs, which overstates the copy by 4 mW.
+The tile's IR drop rests on the tile's own cells alone. The top's power
+and IR drop rest on these SRAM figures and are estimates; the 1.0 drop of
+1.24% rested on the 9.1 mW count.
 
 What was not checked
 --------------------
 
 * The kit ships no SRAM layout, so the top's GDS has empty SRAM cells.
   Sign-off traces them as black boxes at their LEF pins.
-* The SRAM views are typical only and carry no power. Paths into the SRAMs
-  are timed on the typical view with twice the usual derate (10%).
+* The SRAM views are typical only, and their power is a clock-pin energy
+  with no read or write figure. Paths into the SRAMs are timed on the
+  typical view with twice the usual derate (10%).
 * The kit has no LVS deck. Sign-off LVS holds each cell's layout to its
   library's and traces the GDS's metal and vias to every pin, supplies
   included, and extracts no device.
 * The kit's tech LEF has no antenna rules, and the antenna check was not
   applicable in S9 and S10.
-* The tightest paths are the port paths at the top: +10.0 ps of setup at
-  SS from ``hld_data[76]`` into the home port register, and +6.6 ps of hold
-  at FF from ``ahb_haddr[4]`` into the AHB slave (S10). 5% on-chip
-  variation on a clock tree of about 560 ps opens a window at every port
-  register that register paths do not see, so the budgets above leave the
-  chip no slack to borrow.
+* The tightest paths are still the port paths at the top: +26.8 ps
+  of setup at SS from ``frc_ready`` into the force port's count register,
+  and +16.1 ps of hold at FF from ``ahb_hwdata`` into the AHB slave (S18).
+  The shorter tree narrows the on-chip variation's window at every port
+  register from about 56 ps to about 37 ps, but the budgets above still
+  leave the chip no slack to borrow.
 * The kit's SRAM model ORs each write into the stored word and starts
   unknown, so a chip simulation must clear every SRAM at time 0 before
   the tables are written.

@@ -61,6 +61,33 @@ S11 9b08b74    nbf_tile  sign-off +25.4   0       +10.3 FF  --         0       8
 S12 9b08b74    nbf_array sign-off +10.0   0       +6.6 FF   --         0       6,705.2 (own cells)
                (release,
                PASS)
+R10 9b08b74    both      measure  --      --      --        --         --      -- (clock trees of 1.0)
+R11 4f56e3d    nbf_tile  cts      +19.7   0       +4.3 FF   --         --      -- (clock 187 ps)
+R11 95b7468    nbf_array cts      +6.9    0       +5.8 FF   --         --      -- (clock 372 ps)
+S13 5505d8b    nbf_tile  sign-off +18.8   0       +10.8 FF  --         0       8,507.1
+               (whole,
+               PASS)
+S14 (tree)     nbf_array sign-off +25.2   0       +15.2 FF  --         --      --
+               (slack,            (port)          (port)
+               partial)
+S15 (tree)     nbf_tile  sign-off +24.5   0       +8.3 FF   --         0       8,428.4
+               (whole,
+               record
+               fails)
+S16 95b7468    nbf_array sign-off +26.8   0       +16.1 FF  --         --      --
+               (partial)          (port)          (port)
+S17 95b7468    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (clean,
+               PASS)
+S18 95b7468    nbf_array sign-off +26.8   0       +9.2 FF   --         0       6,683.3 (own cells)
+               (clean,
+               PASS)
+S19 4993a16    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (release,
+               PASS)
+S20 4993a16    nbf_array sign-off +26.8   0       +9.2 FF   --         0       6,683.3 (own cells)
+               (release,
+               PASS)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -87,6 +114,15 @@ Records
   and not kept.
 * ``r9_clean_signoff.rst``: one ``make signoff`` from a fresh clone, with
   the tile's run S9 and the top's run S10, and our own checks.
+
+* ``r10_clock_measure.rst``: the clock trees of release 1.0 measured by
+  role, with clock power by role from S9 and S10.
+* ``r11_clock_trees.rst``: the tries at both levels' clock trees, the pin
+  at the notch corner, the tiles' own branch and the port margins, with
+  the partial sign-off runs S14 and S16 and the tile's runs S13 and S15.
+* ``r12_clean_signoff.rst``: one ``make signoff`` of release 1.1 from a
+  fresh clone, with the tile's run S17 and the top's run S18, our own
+  checks, and the release runs.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names.
