@@ -126,6 +126,8 @@ address    name      type fields
 0x004      STATUS    RO   [0] idle, [1] core ready (as the slave sees it)
 0x008      CUTOFF    RW   [15:0] coarse cutoff in position units
 0x00C      INV_RC2   RW   [15:0] 1/rc^2, so that s = r^2 x INV_RC2 / 2^47
+0x010      TABLE_SEL RW   [2:0] table SRAM that a table read returns (0 to 7);
+                          release 1.2 and later, unmapped in 1.1
 0x1000 +   TABLE     RW   segment n (0 to 255), word w (0 to 3) at 0x1000 +
 16n + 4w                  16n + 4w, bits [32w+31 : 32w] of the segment's word
 ========== ========= ==== =======================================================
@@ -137,7 +139,68 @@ progress, and every started job has been unloaded.
 Table writes: words 0 to 2 of a segment go to holding registers, and a write
 of word 3 writes the whole 128-bit word into every table SRAM at once. The
 holding registers carry no reset, so a segment is written with its four
-words in order, word 3 last. A table read returns word w of table SRAM 0.
+words in order, word 3 last. A table write always goes to all eight SRAMs,
+whatever ``TABLE_SEL`` holds.
+
+A table read returns word w of the table SRAM that ``TABLE_SEL`` names, so
+the host can read back each of the eight copies (SRAM k feeds tile k). Only
+that SRAM is read. In 1.1 there is no ``TABLE_SEL`` and a table read returns
+table SRAM 0, which is what 1.2 does with ``TABLE_SEL`` at its reset value.
+
+``TABLE_SEL`` is a core register like ``CTRL``. It resets to 0 on a core
+reset and keeps its value through a fab reset alone. It can be written at any
+time, also while ``CTRL.enable`` is 1 or the array is busy, because it only
+steers table reads, and those answer ERROR in that state. Bits [31:3] read 0
+and ignore writes.
+
+The host path serves one access at a time, in order, and a table read uses
+the value that ``TABLE_SEL`` holds when the core serves the read. That is the
+data of the last ``TABLE_SEL`` write answered with OKAY, or 0 if a core reset
+came after that write. A write that answered ERROR changed nothing. Note that
+a write which the core performed just before a core reset still answers OKAY
+(the acknowledge carries no reset) while the reset returns ``TABLE_SEL`` to
+0. A ``TABLE_SEL`` write cut by a fab reset may or may not have taken effect,
+as for any register write. After either reset, software reads ``TABLE_SEL``
+back, or writes it again, before the next table read.
+
+A table read cut by a core reset answers either ERROR or OKAY with word w of
+the SRAM that ``TABLE_SEL`` named when the core served the read, never with
+another SRAM's word. The select is read twice, at the SRAM's enable and at
+the host read register, and ``TABLE_SEL`` is cleared by the same reset as the
+register block's busy flag. A read that sees the select change in between
+has therefore lost its busy flag and is never answered by the core, so the
+slave aborts it with ERROR.
+
+The array is built with eight tiles, so every value of ``TABLE_SEL`` names a
+table SRAM. A build with fewer tiles (the sizing parameter allows five) would
+need a range check on the select, which 1.2 does not have.
+
+============================== ================================================
+case                           outcome
+============================== ================================================
+``TABLE_SEL`` read or write,   OKAY
+any state of ``CTRL.enable``
+and of the array
+``TABLE_SEL`` access with      ERROR, nothing changes
+``ahb_hsize`` not 2
+``TABLE_SEL`` access while the ERROR, nothing changes
+core ready flag is low
+table read, ``TABLE_SEL`` = k  word w of table SRAM k; ERROR while
+                               ``CTRL.enable`` is 1 or the array is not idle
+table write                    all eight table SRAMs; ERROR while
+                               ``CTRL.enable`` is 1 or the array is not idle
+``TABLE_SEL`` written between  the second read uses the new value
+two table reads
+access after a core reset      ERROR until the slave sees the core ready
+                               flag set again, as for every core access
+first access that the core     ``TABLE_SEL`` reads 0 and a table read returns
+serves after a core reset      table SRAM 0
+first access after a fab       ``TABLE_SEL`` holds its value from before the
+reset alone ends               reset (unless a write was cut by it)
+table read cut by a core       ERROR, or OKAY with the word of the SRAM that
+reset                          ``TABLE_SEL`` named
+0x014 to 0x0FFC                unmapped: ERROR
+============================== ================================================
 
 Tile ports
 ----------
@@ -212,6 +275,10 @@ and drain                     in cycles without an unload write, and the
                               unloader waits while the buffer is full
 table SRAM: tile read and     writes happen only while the array is idle, so
 AHB write                     no tile reads then
+table SRAM: tile read and     host reads are served only while the array is
+AHB read                      idle and ``CTRL.enable`` is 0, so no tile reads
+                              then; otherwise the read answers ERROR and no
+                              SRAM is read for it
 tile bank: unload and reload  the loader writes bank b only after the
                               unloader has read all 64 slots of it
 accumulator: pair result and  writing a slot's record clears its

@@ -219,7 +219,11 @@ Top (``nbf_array``)
   pipelines, and the write path that loads all of them at once. From the edge
   that loads a tile's ``tbl_index`` register to the edge at which the tile's
   input register takes the coefficients is exactly 7 cycles, so the tile
-  needs no valid on the way back.
+  needs no valid on the way back. From 1.2 on, a host read enables only the
+  SRAM that ``TABLE_SEL`` names, and an eight-way multiplexer takes its
+  output to the host read register. The path from the farthest table SRAM to
+  that register is a single cycle at 680 ps, and the read is answered in the
+  same cycle as in 1.1.
 - Import and home load port registers: two entries each, so that every
   import and home input reaches only registers next to its pin, and the
   port's ready comes from a register. Each passes one beat per cycle.
@@ -231,7 +235,7 @@ Top (``nbf_array``)
 - Stall collector: the OR of every tile's ``pq_stall``, registered once; the
   streamer issues no buffer read at an edge while that register is set.
 - Register block on ``core_clk`` (control, status, coarse cutoff, 1/rc^2,
-  table window), reached from the AHB-Lite slave on ``fab_clk`` through a
+  table window, and from 1.2 the table read select), reached from the AHB-Lite slave on ``fab_clk`` through a
   four-phase request and acknowledge handshake. The holding registers of
   address and data carry no reset.
 - Reset trees for each clock, pipelined from a register at each reset pin.
