@@ -267,3 +267,6 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rule,$(level))))
 
 # HANDOFF
 include mk/handoff.mk
+
+# ECOS
+include mk/eco1.mk

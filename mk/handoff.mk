@@ -1,21 +1,28 @@
 # HANDOFF
 # Every view that chip integration takes, copied into one folder with a
-# manifest of sizes, digests and sources. HANDOFF_DIR points it elsewhere.
+# manifest of sizes, digests and sources. 'make handoff' gives release 1.2,
+# whose top is the ECO on the routed 1.1 top; 'make handoff-1.1' gives the
+# views of release 1.1, which that top keeps, in HANDOFF_DIR-1.1.
 HANDOFF_DIR ?= $(BUILD)/handoff
 TILE_LAST := $(BUILD)/nbf_tile/$(call last_stage,nbf_tile)
 ARRAY_LAST := $(BUILD)/nbf_array/$(call last_stage,nbf_array)
-ABSTRACT_DIR := $(BUILD)/nbf_array/abstract
+ECO1_TOP := $(BUILD)/nbf_array_eco1
 
 # The router writes the top's abstract on its bounding box. The clipped copy
 # marks the notch free with OVERLAP shapes, which a reader takes only with a
 # tech LEF that defines that layer, and the kit's has it commented out.
-.PHONY: nbf_array-abstract
-nbf_array-abstract: nbf_array-$(call last_stage,nbf_array)
-	@scripts/run_stage $(ABSTRACT_DIR) $(ARRAY_LAST)/nbf_array.odb $(ARRAY_LAST)/nbf_array.def \
+# Arguments: target, database folder, output folder.
+define abstract_rule
+.PHONY: $(1)
+$(1): $(4)
+	@scripts/run_stage $(3) $(2)/nbf_array.odb $(2)/nbf_array.def \
 	  scripts/block_abstract.tcl scripts/block_lef.py flow/common/session.tcl $(PNR_INPUTS) -- \
-	  bash -c 'LEVEL=nbf_array STAGE_DIR=$(ABSTRACT_DIR) IN_DB=$(ARRAY_LAST)/nbf_array.odb OUT=$(ABSTRACT_DIR)/nbf_array_box.lef \
-	  $(PNR_COMMAND) scripts/block_abstract.tcl && python3 scripts/block_lef.py --lef $(ABSTRACT_DIR)/nbf_array_box.lef \
-	  --def $(ARRAY_LAST)/nbf_array.def --out $(ABSTRACT_DIR)/nbf_array.lef'
+	  bash -c 'LEVEL=nbf_array STAGE_DIR=$(3) IN_DB=$(2)/nbf_array.odb OUT=$(3)/nbf_array_box.lef \
+	  $(PNR_COMMAND) scripts/block_abstract.tcl && python3 scripts/block_lef.py --lef $(3)/nbf_array_box.lef \
+	  --def $(2)/nbf_array.def --out $(3)/nbf_array.lef'
+endef
+$(eval $(call abstract_rule,nbf_array-abstract,$(ARRAY_LAST),$(BUILD)/nbf_array/abstract,nbf_array-$(call last_stage,nbf_array)))
+$(eval $(call abstract_rule,nbf_array_eco1-abstract,$(ECO1_TOP)/layout,$(ECO1_TOP)/abstract,nbf_array_eco1-layout))
 
 # Each mode's SDC is written out plain from the routed database.
 define mode_sdc_rule
@@ -29,20 +36,38 @@ $(1)-mode-sdc: $(1)-$(call last_stage,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call mode_sdc_rule,$(level))))
 
-.PHONY: handoff
-handoff: nbf_tile-$(call last_stage,nbf_tile) nbf_tile-views nbf_tile-gds \
-  nbf_array-$(call last_stage,nbf_array) nbf_array-gds nbf_array-abstract nbf_tile-mode-sdc nbf_array-mode-sdc
-	@python3 scripts/handoff.py --out $(HANDOFF_DIR) \
-	  nbf_tile/nbf_tile.gds=$(BUILD)/nbf_tile/gds/nbf_tile.gds \
-	  nbf_tile/nbf_tile.lef=$(TILE_VIEWS)/nbf_tile.lef \
-	  $(foreach corner,ss tt ff,nbf_tile/nbf_tile_$(corner).lib=$(TILE_VIEWS)/nbf_tile_$(corner).lib) \
-	  nbf_tile/nbf_tile.v=$(TILE_LAST)/nbf_tile.v \
-	  nbf_tile/nbf_tile.spef=$(TILE_LAST)/nbf_tile.spef \
-	  $(foreach mode,func shift,nbf_tile/nbf_tile.$(mode).sdc=$(BUILD)/nbf_tile/sdc/nbf_tile.$(mode).sdc) \
-	  nbf_array/nbf_array.gds=$(BUILD)/nbf_array/gds/nbf_array.gds \
-	  nbf_array/nbf_array.lef=$(ABSTRACT_DIR)/nbf_array.lef \
-	  nbf_array/nbf_array.def=$(ARRAY_LAST)/nbf_array.def \
-	  nbf_array/nbf_array.v=$(ARRAY_LAST)/nbf_array.v \
-	  nbf_array/nbf_array.spef=$(ARRAY_LAST)/nbf_array.spef \
-	  $(foreach mode,func shift,nbf_array/nbf_array.$(mode).sdc=$(BUILD)/nbf_array/sdc/nbf_array.$(mode).sdc) \
+.PHONY: nbf_array_eco1-mode-sdc
+nbf_array_eco1-mode-sdc: nbf_array_eco1-layout
+	@scripts/run_stage $(ECO1_TOP)/sdc $(ECO1_TOP)/layout/nbf_array.odb \
+	  constraints/nbf_array.func.sdc constraints/nbf_array.shift.sdc scripts/mode_sdc.tcl flow/common/session.tcl $(PNR_INPUTS) -- \
+	  bash -c '$(foreach mode,func shift,LEVEL=nbf_array STAGE_DIR=$(ECO1_TOP)/sdc MACRO_LIBS_SS="$(MACRO_LIBS_SS_nbf_array)" \
+	  IN_DB=$(ECO1_TOP)/layout/nbf_array.odb SDC=constraints/nbf_array.$(mode).sdc \
+	  OUT=$(ECO1_TOP)/sdc/nbf_array.$(mode).sdc $(PNR_COMMAND) scripts/mode_sdc.tcl &&) true'
+
+tile_views = nbf_tile/nbf_tile.gds=$(BUILD)/nbf_tile/gds/nbf_tile.gds \
+  nbf_tile/nbf_tile.lef=$(TILE_VIEWS)/nbf_tile.lef \
+  $(foreach corner,ss tt ff,nbf_tile/nbf_tile_$(corner).lib=$(TILE_VIEWS)/nbf_tile_$(corner).lib) \
+  nbf_tile/nbf_tile.v=$(TILE_LAST)/nbf_tile.v \
+  nbf_tile/nbf_tile.spef=$(TILE_LAST)/nbf_tile.spef \
+  $(foreach mode,func shift,nbf_tile/nbf_tile.$(mode).sdc=$(BUILD)/nbf_tile/sdc/nbf_tile.$(mode).sdc)
+
+# Arguments: GDS, abstract folder, layout folder, SDC folder.
+array_views = nbf_array/nbf_array.gds=$(1) \
+  nbf_array/nbf_array.lef=$(2)/nbf_array.lef \
+  nbf_array/nbf_array.def=$(3)/nbf_array.def \
+  nbf_array/nbf_array.v=$(3)/nbf_array.v \
+  nbf_array/nbf_array.spef=$(3)/nbf_array.spef \
+  $(foreach mode,func shift,nbf_array/nbf_array.$(mode).sdc=$(4)/nbf_array.$(mode).sdc)
+
+TILE_HANDOFF := nbf_tile-$(call last_stage,nbf_tile) nbf_tile-views nbf_tile-gds nbf_tile-mode-sdc
+
+.PHONY: handoff handoff-1.1
+handoff: $(TILE_HANDOFF) nbf_array_eco1-layout nbf_array_eco1-gds nbf_array_eco1-abstract nbf_array_eco1-mode-sdc
+	@python3 scripts/handoff.py --out $(HANDOFF_DIR) $(tile_views) \
+	  $(call array_views,$(ECO1_TOP)/gds/nbf_array.gds,$(ECO1_TOP)/abstract,$(ECO1_TOP)/layout,$(ECO1_TOP)/sdc) \
+	  signoff=signoff
+
+handoff-1.1: $(TILE_HANDOFF) nbf_array-$(call last_stage,nbf_array) nbf_array-gds nbf_array-abstract nbf_array-mode-sdc
+	@python3 scripts/handoff.py --out $(HANDOFF_DIR)-1.1 $(tile_views) \
+	  $(call array_views,$(BUILD)/nbf_array/gds/nbf_array.gds,$(BUILD)/nbf_array/abstract,$(ARRAY_LAST),$(BUILD)/nbf_array/sdc) \
 	  signoff=signoff

@@ -176,6 +176,7 @@ if {![dict exists $targets $level]} {
 set target [dict get $targets $level]
 
 # UTILIZATION
+# Fill is left out, so that a routed layout is held to the band too.
 check utilization {
   set rows 0.0
   foreach row [$::block getRows] {
@@ -185,7 +186,7 @@ check utilization {
   set cells 0.0
   foreach inst $::std_cells {
     set master [$inst getMaster]
-    if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_WELLTAP"} {
+    if {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
