@@ -11,7 +11,7 @@ source scripts/steps.sh
 slack_held() {
   local level=$1
   local summary
-  summary=$(ls -t build/$level/{eco,route,cts,place}/summary.txt 2>/dev/null | head -n 1)
+  summary=$(ls -t build/$level/{layout,eco,route,cts,place}/summary.txt 2>/dev/null | head -n 1)
   if [ -z "$summary" ]; then
     echo "no summary of a placed stage for $level"
     return 1
@@ -48,6 +48,12 @@ step tile-equiv make nbf_tile-equiv
 step array-equiv make nbf_array-equiv
 step tile-targets make nbf_tile-check
 step array-targets make nbf_array-check
+
+# ECO ON THE ROUTED TOP
+step eco1-layout make nbf_array_eco1-layout
+step eco1-slack slack_held nbf_array_eco1
+step eco1-equiv make nbf_array_eco1-equiv
+step eco1-function signoff run signoff/nbf_array_eco1.toml --only lock,design,bench --out build/ci/eco1-function
 
 # OWN CHECKS
 step tile-reset-x make nbf_tile-reset-x
