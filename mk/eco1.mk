@@ -118,3 +118,27 @@ nbf_array_eco1-frozen: nbf_array_eco1-layout
 	@python3 scripts/frozen_except.py --start $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.def \
 	  --removed $(ECO1_LAST)/removed_cells.txt --added-flops 'u_host.u_regs.tbl_select*' \
 	  --command 'make nbf_array_eco1-frozen' --out signoff/nbf_array_eco1.frozen.toml
+
+# PLANTED TABLE FAULT
+# One word of table SRAM 5 is inverted in its array from the bench, and
+# only the read-back with TABLE_SEL at 5 may show it. The sign-off command
+# does not let a bench look inside the design, so this run is our own, with
+# the bench built with TABLE_FAULT defined. The kit's SRAM model ORs a write
+# into the old word, which is taken out of a copy of it, as sign-off does.
+.PHONY: nbf_array_eco1-table-fault
+nbf_array_eco1-table-fault: nbf_array_eco1-src
+	@mkdir -p $(ECO1)/table_fault
+	@sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(SIM_SRAM_MODEL) \
+	  > $(ECO1)/table_fault/fakeram_256x128.v
+	@grep -q 'mem\[addr_in\] <= wd_in;' $(ECO1)/table_fault/fakeram_256x128.v \
+	  || { echo "the SRAM model's write was not found in $(SIM_SRAM_MODEL)" >&2; exit 1; }
+	@python3 scripts/sim_cells.py --kit $(SIM_CELL_MODELS) --used-in $(ECO1_RTL) --out $(ECO1)/table_fault/cells.v \
+	  > $(ECO1)/table_fault/cells.log 2>&1 || { cat $(ECO1)/table_fault/cells.log >&2; exit 1; }
+	@start=$$SECONDS; status=0; \
+	  $(SIM_COMMAND) $(ECO1_RTL) $(ECO1)/table_fault/fakeram_256x128.v $(ECO1)/table_fault/cells.v \
+	    $(ECO1)/src/tb/nbf_array_tb.sv --top nbf_array_tb +define+TABLE_FAULT +test=table_fault \
+	    +cases=tests/cases +period_ns=0.68 > $(ECO1)/table_fault/sim.log 2>&1 || status=$$?; \
+	  grep -E '^table SRAM|^BENCH' $(ECO1)/table_fault/sim.log; \
+	  echo "table fault: $$((SECONDS - start)) s, log in $(ECO1)/table_fault/sim.log"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(ECO1)/table_fault/sim.log \
+	    || grep -q '^BENCH FAIL' $(ECO1)/table_fault/sim.log; then echo "nbf_array_eco1-table-fault failed" >&2; exit 1; fi
