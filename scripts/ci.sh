@@ -53,6 +53,7 @@ step array-targets make nbf_array-check
 step eco1-layout make nbf_array_eco1-layout
 step eco1-slack slack_held nbf_array_eco1
 step eco1-equiv make nbf_array_eco1-equiv
+step eco1-table-fault make nbf_array_eco1-table-fault
 step eco1-function signoff run signoff/nbf_array_eco1.toml --only lock,design,bench --out build/ci/eco1-function
 
 # OWN CHECKS

@@ -24,7 +24,7 @@ step eco1-gds make nbf_array_eco1-gds
 # miss listed in signoff/pending) exits 0. SIGNOFF_OPTIONS adds options to
 # every run, such as --record after a layout change.
 TILE_SIGNOFF_MB=12000
-TOP_SIGNOFF_MB=20000
+TOP_SIGNOFF_MB=30000
 OWN_CHECK_MB=6000
 FLAT_TIMING_MB=12000
 step tile-signoff signoff run signoff/nbf_tile.toml ${SIGNOFF_OPTIONS:-}
@@ -49,6 +49,7 @@ beside spine $OWN_CHECK_MB make nbf_array-spine
 beside eco1-spine $OWN_CHECK_MB make nbf_array_eco1-spine
 beside eco1-targets $OWN_CHECK_MB make nbf_array_eco1-check
 beside eco1-equiv $OWN_CHECK_MB make nbf_array_eco1-equiv
+beside eco1-table-fault $OWN_CHECK_MB make nbf_array_eco1-table-fault
 beside flat-timing $FLAT_TIMING_MB make nbf_array-flat-timing
 beside eco1-flat-timing $FLAT_TIMING_MB make nbf_array_eco1-flat-timing
 join_steps
