@@ -241,3 +241,107 @@ budgets, the flat skew with the tile pins within 100 ps of each other, the
 SRAM clocks fed ahead of the registers (an early SRAM clock helps the read
 path and costs the write path only what it gives up of 610 ps), the tile's
 register and gate counts, and the SLVT share of the new clock buffers.
+
+Review of the table read-back of release 1.2
+--------------------------------------------
+
+The new register ``TABLE_SEL`` and the read path from the selected table
+SRAM change the host path, so the changed specification (``interface.rst``
+and ``specification.rst``) was reviewed in the same way before the patch,
+against the requirements alone. The reviewer worked a host read while
+tiles read their tables, a ``TABLE_SEL`` write in the handshake's crossing
+and a read right after it, each reset alone with the select set, the
+decode and ERROR rules, and the read path's length from the farthest
+table SRAM. The faults it showed, and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - The case table said that the first access after a core reset finds
+       ``TABLE_SEL`` at 0 and reads SRAM 0. Such an access answers ERROR
+       by the ready-flag rule: either the slave already sees the flag low,
+       or it raises a request that the core never serves and aborts it.
+     - The rows now say that accesses answer ERROR until the slave sees
+       the flag set again, and that the first access the core serves
+       finds ``TABLE_SEL`` at 0.
+     - ``test=table_readback`` (core reset of 1 and 12 cycles in
+       mid-traffic, then a read in the first fab cycle and once the core
+       is ready)
+   * - T2
+     - medium
+     - "The last write answered before the read was issued" gives the
+       wrong value for a read whose address phase overlaps the write's
+       wait states, for a write answered ERROR, and for a write that the
+       core performed just before a core reset (OKAY, but ``TABLE_SEL``
+       is 0).
+     - A table read uses the value that ``TABLE_SEL`` holds when the core
+       serves it: the last write answered OKAY, or 0 after a later core
+       reset. The OKAY-then-reset case is stated.
+     - ``test=table_readback`` (a write back to back between two reads,
+       a write of the wrong size there, a write cut by a core reset 0 to 11
+       cycles in)
+   * - T3
+     - medium
+     - Every port write goes to all eight SRAMs, so at the ports the eight
+       copies are always equal, and a design that reads SRAM 0 for every
+       select passes every port test.
+     - The bench plants a wrong word in one SRAM's array and checks that
+       only that select shows it, and that select 0 reads as in 1.1.
+     - ``make nbf_array_eco1-table-fault`` (the bench built with
+       ``TABLE_FAULT``; sign-off does not let a bench look inside the
+       design, so this run is our own)
+   * - T4
+     - medium
+     - With five to seven tiles (the sizing parameter), ``TABLE_SEL`` can
+       name an SRAM that does not exist, and the outcome is not given.
+     - None in 1.2, which is built with eight tiles only, so every value
+       names an SRAM. The specification says that a smaller build needs a
+       range check.
+     - --
+   * - T5
+     - medium
+     - The specification did not say what a table read cut by a core
+       reset returns, while the reset also clears ``TABLE_SEL``. Were the
+       select cleared between the SRAM's enable and the host read
+       register, the register would take another SRAM's word.
+     - ``TABLE_SEL`` and the register block's busy flag share one reset,
+       and the core answers a table read only while busy is set, so a read
+       that sees the select change is never answered and the slave aborts
+       it with ERROR. The specification states the outcome: ERROR, or the
+       named SRAM's word.
+     - ``test=table_readback``: a core reset 0 to 15 cycles into a table
+       read, each answered ERROR or with SRAM 5's word (9 of 16 answered
+       OKAY)
+   * - T6
+     - low
+     - The single-cycle read path was claimed without a derivation or a
+       place for the host read register.
+     - The register stays where 1.1 placed it (it is a 1.1 cell of the
+       ECO). ``doc/eco1_table_readback.rst`` derives the budget for the
+       farthest SRAM, about 290 um away.
+     - Sign-off setup at SS on the ECO top, and the path reports of its
+       layout stage
+   * - T7
+     - low
+     - The scan section gave no chain or length for the three new flops.
+     - They join the ``core_clk`` chain of the nearest 1.1 flop, just
+       ahead of it; the ECO's layout stage reports the chain and every
+       chain's length.
+     - ``make nbf_array_eco1-scan-shift``
+
+Worked without a fault: a host read with the array busy or ``CTRL.enable``
+set (ERROR, no SRAM read), a ``TABLE_SEL`` write followed at once by a
+read (the handshake serializes them), the fab reset alone with the select
+set (kept, and the first access waits out the hold-off), a fab reset that
+cuts a ``TABLE_SEL`` write, the decode of 0x010 to 0x0FFC, the ERROR rules,
+the reset value seen by 1.1 software, a table write with any select, and
+bits [31:3]. The reviewer's estimate of the read path gave +130 ps at SS
+with the register by the slave and +192 ps with it in the trunk.

@@ -9,6 +9,36 @@ and the node router of each copy sits in its notch. A copy runs on
 netlist, SPEF, the plain SDC of each mode, the tile's views and the sign-off
 configurations).
 
+Release 1.2
+-----------
+
+Release 1.2 adds host read-back of every table SRAM, as an ECO on the
+routed 1.1 top (``doc/eco1_table_readback.rst``). The tile hard macro, the
+pins, their order, the outline and the place of every 1.1 cell are those
+of 1.1. Integration must take again the top's views, which ``make handoff``
+now builds from the ECO top:
+
+* the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
+* nothing else: the abstract LEF and the plain SDC of both modes are byte
+  for byte those of 1.1, and the tile's views do not change. The top has no
+  timing view of its own; it is timed from its netlist, SPEF and SDC.
+
+The host's software gains one register (``interface.rst``, Registers):
+
+========== ========= ==== ===================================================
+address    name      type fields
+========== ========= ==== ===================================================
+0x010      TABLE_SEL RW   [2:0] table SRAM that a table read returns (0 to
+                          7, reset 0); bits [31:3] read 0
+========== ========= ==== ===================================================
+
+Software that never writes ``TABLE_SEL`` reads table SRAM 0, as in 1.1. To
+check the eight copies, write the table, then for each k write k to
+``TABLE_SEL`` and read back every word; a copy whose word differs feeds
+tile k with wrong coefficients. After a core or fab reset, read or write
+``TABLE_SEL`` again before the next table read. ``make handoff-1.1``
+builds the 1.1 views from the same checkout, in ``build/handoff-1.1``.
+
 Release 1.1
 -----------
 
