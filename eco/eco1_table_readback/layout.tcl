@@ -92,11 +92,21 @@ proc reference_net {reference} {
       }
     }
     port {
-      # An input port feeds the logic through its port buffer.
+      # An input port feeds the logic through its port buffer, which hold
+      # buffers may precede.
       set net [[$block findBTerm $name] getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      set port_net $net
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+          set net $port_net
+          break
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set net [[$buffer findITerm Y] getNet]
+        if {[string match input* [$buffer getName]]} {
+          break
+        }
       }
     }
     anchor {
@@ -126,9 +136,11 @@ while {[gets $in line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
     flop {
+      # Brackets are escaped as in the names of the 1.1 flops, so that the
+      # netlist and SPEF writers keep them in the name.
       lassign $fields - name plain
       set master [$db findMaster [dict get $scan_twins $plain]]
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
       lappend new_flops $inst
       lappend new_cells $inst
     }
