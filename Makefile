@@ -105,6 +105,15 @@ doc-picture: nbf_array-$(call last_stage,nbf_array)
 	  --lef $(TILE_VIEWS)/nbf_tile.lef $(KIT)/lef/fakeram_256x128.lef --out doc/images/nbf_array.svg
 	magick doc/images/nbf_array.svg doc/images/nbf_array.png
 
+# The ECO top of release 1.2, with the cells that the ECO added marked.
+.PHONY: doc-picture-eco1
+doc-picture-eco1: nbf_array_eco1-layout
+	scripts/floorplan_picture.py --def $(BUILD)/nbf_array_eco1/layout/nbf_array.def \
+	  --added-since $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.def \
+	  --added-label "cell added by the table read-back ECO" --title "nbf_array, release 1.2 (ECO on the routed 1.1 top)" \
+	  --lef $(TILE_VIEWS)/nbf_tile.lef $(KIT)/lef/fakeram_256x128.lef --out doc/images/nbf_array_eco1.svg
+	magick doc/images/nbf_array_eco1.svg doc/images/nbf_array_eco1.png
+
 .PHONY: clean help
 clean:
 	rm -rf $(BUILD)/$(LEVEL)
@@ -119,6 +128,7 @@ help:
 	@echo "make picture LEVEL=NAME PICTURE_FROM=STAGE"
 	@echo "                          a picture of a stage's layout, placement by default"
 	@echo "make doc-picture          the README's floorplan of the routed top, doc/images/nbf_array.svg and .png"
+	@echo "make doc-picture-eco1     the same for the ECO top of release 1.2, with the added cells marked"
 	@echo "make clean LEVEL=NAME     remove build/NAME"
 	@echo "make tool-versions        versions of the tools in tools/"
 	@echo "make LEVEL-scan-shift     shift a known sequence through every scan chain of the routed netlist"

@@ -8,6 +8,9 @@ parser = argparse.ArgumentParser(description="Floorplan picture of a routed DEF,
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
 parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
 parser.add_argument("--out", required=True, help="SVG to write")
+parser.add_argument("--added-since", metavar="DEF", help="mark the cells that are not in this earlier routed DEF")
+parser.add_argument("--added-label", default="cell added since the earlier DEF", help="legend of the marked cells")
+parser.add_argument("--title", default="nbf_array, routed", help="title above the picture")
 args = parser.parse_args()
 
 CLOCK = "core_clk"
@@ -26,6 +29,7 @@ ROLES = {  # fill, stroke, legend text
     "force": ("#f5b5b5", "#b2182b", "force output buffer"),
 }
 CLOCK_COLOUR = "#c0392b"
+ADDED_COLOUR = "#1a9850"
 
 
 def fail(message):
@@ -56,6 +60,27 @@ for path in args.lef:
             macro["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
         elif pin and words == ["END", pin]:
             pin = None
+
+# EARLIER DEF
+# Only component names are read; physical cells count as neither old nor new.
+earlier = None
+if args.added_since:
+    earlier = set()
+    try:
+        with open(args.added_since) as old:
+            in_components = False
+            for line in old:
+                if line.startswith("COMPONENTS"):
+                    in_components = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif in_components and line.lstrip().startswith("- "):
+                    earlier.add(line.split()[1])
+    except OSError as error:
+        fail(f"cannot read DEF {args.added_since}: {error.strerror}")
+    if not earlier:
+        fail(f"{args.added_since} has no components")
+added = []
 
 # DEF READING
 try:
@@ -145,6 +170,8 @@ for line in def_file:
         continue
     if name.startswith("clkbuf_"):
         buffers[name] = (x, y)
+    if earlier is not None and name not in earlier:
+        added.append((x, y))
     key = (int(x // BIN), int(y // BIN))
     bins[key] = bins.get(key, 0) + 1
 def_file.close()
@@ -246,7 +273,7 @@ margin = 40
 scale = (width - 2 * margin) / (right - left)
 die_top = 50
 die_bottom = die_top + (top - bottom) * scale
-height = int(die_bottom + 90)
+height = int(die_bottom + 90 + (24 if earlier is not None else 0))
 
 
 def sx(x):
@@ -261,7 +288,7 @@ svg = [
     f'<svg xmlns="http://www.w3.org/2000/svg" width="{width}" height="{height}" '
     f'viewBox="0 0 {width} {height}" font-family="DejaVu Sans">',
     f'<rect x="0" y="0" width="{width}" height="{height}" fill="white"/>',
-    f'<text x="{margin}" y="28" font-size="18" font-weight="bold">nbf_array, routed</text>',
+    f'<text x="{margin}" y="28" font-size="18" font-weight="bold">{escape(args.title)}</text>',
 ]
 
 
@@ -352,6 +379,10 @@ for name, (master, x, y, orient) in srams.items():
 
 svg.append(f'<polygon points="{outline}" fill="none" stroke="black" stroke-width="1.5" stroke-opacity="1"/>')
 
+# ADDED CELLS
+for x, y in added:
+    svg.append(f'<circle cx="{sx(x):.1f}" cy="{sy(y):.1f}" r="1.1" fill="{ADDED_COLOUR}"/>')
+
 # CLOCK DRAWING
 for (x1, y1), (x2, y2) in wires:
     svg.append(
@@ -406,9 +437,15 @@ for level in range(1, 9):
     grey = 240 - 14 * level
     svg.append(f'<rect x="{legend_x + 4 * level:.1f}" y="{legend_y:.1f}" width="4" height="12" fill="rgb({grey},{grey},{grey})"/>')
 text(legend_x + 42, legend_y + 11, f"cells per {BIN} µm bin", 12, "start")
+if earlier is not None:
+    legend_x = margin + 100 * scale + 50
+    legend_y += 24
+    svg.append(f'<circle cx="{legend_x + 11:.1f}" cy="{legend_y + 6:.1f}" r="2.2" fill="{ADDED_COLOUR}"/>')
+    text(legend_x + 28, legend_y + 11, f"{args.added_label} ({len(added)} cells)", 12, "start")
 
 svg.append("</svg>")
 with open(args.out, "w") as out:
     out.write("\n".join(svg) + "\n")
 print(f"{args.out}: {len(tiles)} tiles, {len(srams)} SRAMs, {sum(bins.values())} cells, "
-      f"{len(trunk_dots)} trunk buffers, {len(end_dots)} leaf buffers")
+      f"{len(trunk_dots)} trunk buffers, {len(end_dots)} leaf buffers"
+      + (f", {len(added)} cells added" if earlier is not None else ""))
