@@ -139,6 +139,8 @@ help:
 	@echo "                          setup, hold and core_clk skew across both routed levels at SS and FF"
 	@echo "make vt-mix               SLVT share of each level's routed netlist and of the whole"
 	@echo "make doc-spine            doc/spine_report.rst from the routed top"
+	@echo "make nbf_array_eco1-read-path"
+	@echo "                          slack at SS from each table SRAM to the host read register, and at the ports"
 	@echo "make LEVEL-census         cells that layout added to a level, by purpose"
 	@echo "make LEVEL-clock-report   clock arrival by tree role, gates against their registers, clock power by role"
 	@echo "make handoff              every view for chip integration in build/handoff, with MANIFEST.tsv"

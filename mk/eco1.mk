@@ -106,6 +106,22 @@ nbf_array_eco1-clock-report: nbf_array_eco1-layout
 	    --cells $(ECO1)/clock_report/clock_cells.tsv --out $(ECO1)/clock_report/clock_power.txt; \
 	else echo "no sign-off power table for nbf_array_eco1: clock power left out"; fi
 
+# The read path from each table SRAM to the host read register, and the
+# port paths, at SS on the layout's SPEF or on READ_PATH_SPEF (such as the
+# sign-off run's). The 1.1 top reads table SRAM 0 only.
+READ_PATH_SPEF ?=
+define read_path_rule
+.PHONY: $(1)-read-path
+$(1)-read-path: $(2)
+	@mkdir -p $(3)
+	@DB=$(4)/nbf_array.odb SPEF=$$(or $$(READ_PATH_SPEF),$(4)/nbf_array.spef) OUT_DIR=$(3) REQUIRE_SRAMS=$(5) \
+	  MACRO_LIBS="$$(MACRO_LIBS_SS_nbf_array)" $$(PNR_COMMAND) scripts/read_path.tcl > $(3)/run.log 2>&1 \
+	  || { tail -n 5 $(3)/run.log >&2; echo "read path report failed" >&2; exit 1; }
+	@sed -n '1,/^# the worst read path/p' $(3)/read_path.txt
+endef
+$(eval $(call read_path_rule,nbf_array_eco1,nbf_array_eco1-layout,$(ECO1)/read_path,$(ECO1_LAST),8))
+$(eval $(call read_path_rule,nbf_array,nbf_array-$(call last_stage,nbf_array),$(BUILD)/nbf_array/read_path,$(BUILD)/nbf_array/$(call last_stage,nbf_array),1))
+
 nbf_array_eco1-census: nbf_array_eco1-layout
 	@python3 scripts/cell_census.py --synth $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.v \
 	  --routed $(ECO1_LAST)/nbf_array.v --lef $(MACRO_LEFS_nbf_array) --tsv $(ECO1)/census.tsv
