@@ -63,8 +63,8 @@ nbf_array_eco1-equiv: nbf_array_eco1-layout
 	  $(eco1_equiv_env) STAGE_DIR=$(ECO1)/equiv RTL_FILES="$(ECO1_RTL)" $(EQUIV_COMMAND)
 
 nbf_array_eco1-equiv-synth: nbf_array_eco1-layout
-	@scripts/run_stage $(ECO1)/equiv_synth $(ECO1_LAST)/nbf_array.v $(ECO1)/synth/nbf_array.v $(EQUIV_INPUTS) $(call level_inputs,nbf_array) -- \
-	  $(eco1_equiv_env) STAGE_DIR=$(ECO1)/equiv_synth RTL_FILES=$(ECO1)/synth/nbf_array.v $(EQUIV_COMMAND)
+	@scripts/run_stage $(ECO1)/equiv_synth $(ECO1_LAST)/nbf_array.v $(ECO1)/synth/nbf_array.v $(RTL_nbf_tile) $(EQUIV_INPUTS) $(call level_inputs,nbf_array) -- \
+	  $(eco1_equiv_env) STAGE_DIR=$(ECO1)/equiv_synth RTL_FILES="$(RTL_nbf_tile) $(ECO1)/synth/nbf_array.v" $(EQUIV_COMMAND)
 
 # OWN CHECKS ON THE ECO TOP
 # The checks of the 1.1 top, pointed at the ECO's netlist, DEF and SPEF.
