@@ -14,6 +14,21 @@ nbf_array,setup_slack_ns,0.026836
 nbf_array,synth_cells,22518
 nbf_array,timed_endpoints,51494
 nbf_array,wire_length_um,1.12414e+06
+nbf_array_eco1,bench_import_atoms_per_kcycle,1000
+nbf_array_eco1,bench_pair_forces_per_kcycle,8000
+nbf_array_eco1,cell_area_um2,7055.6
+nbf_array_eco1,core_area_um2,257369
+nbf_array_eco1,die_area_um2,259617
+nbf_array_eco1,excepted_endpoints,932
+nbf_array_eco1,exceptions,12
+nbf_array_eco1,hold_slack_ns,0.009078
+nbf_array_eco1,max_delays_ns,0.68
+nbf_array_eco1,period_ns,0.68
+nbf_array_eco1,power_mw,126.787
+nbf_array_eco1,setup_slack_ns,0.027173
+nbf_array_eco1,synth_cells,23150
+nbf_array_eco1,timed_endpoints,51506
+nbf_array_eco1,wire_length_um,1.28896e+06
 nbf_tile,bench_import_atoms_per_kcycle,1000
 nbf_tile,bench_pair_forces_per_kcycle,8000
 nbf_tile,cell_area_um2,8464.59
