@@ -62,8 +62,10 @@ same synthesis script.
   followed by detailed routing, fill and supply connection.
 
 The final netlist is proved equal to the patched RTL (``make
-nbf_array_eco1-equiv``), and sign-off proves it against both the patched RTL
-and its synthesized netlist (checks ``rtl`` and ``equiv``).
+nbf_array_eco1-equiv``) and to the netlist that synthesis made of it
+(``make nbf_array_eco1-equiv-synth``), and sign-off proves it against both
+as well (checks ``rtl`` and ``equiv``). ``make nbf_array_eco1-read-path``
+times the read path from each table SRAM.
 
 Plan and goals
 --------------

@@ -20,8 +20,15 @@ now builds from the ECO top:
 
 * the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
 * nothing else: the abstract LEF and the plain SDC of both modes are byte
-  for byte those of 1.1, and the tile's views do not change. The top has no
+  for byte those of 1.1, and the tile's views do not change (``make
+  handoff`` and ``make handoff-1.1`` on the databases of the clean run
+  R14, whose manifests give the same digests for them). The top has no
   timing view of its own; it is timed from its netlist, SPEF and SDC.
+
+The top's SPEF grows from 51.8 to 134.3 MB, since the ECO's layout stage
+writes it from a full extraction with the kit's rules, where the 1.1
+flow's last stage writes the extraction that it times with; the GDS grows from 293.1 to 299.7 MB and the DEF from 250.3 to
+255.3 MB (R14).
 
 The host's software gains one register (``interface.rst``, Registers):
 

@@ -88,6 +88,27 @@ S19 4993a16    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8
 S20 4993a16    nbf_array sign-off +26.8   0       +9.2 FF   --         0       6,683.3 (own cells)
                (release,
                PASS)
+R13 65da633    eco1 top  eco      +24.6   0       +9.5 FF   0          0       --
+S21 65da633    eco1 top  sign-off +27.2   0       +9.1 FF   --         --      --
+               (partial,
+               PASS)
+S22 65da633    eco1 top  sign-off --      --      --        --         --      -- (power and IR
+               (power,                                                         only)
+               ir)
+S23 65da633    eco1 top  sign-off --      --      --        --         --      -- (lock, design,
+               (bench)                                                         bench: PASS)
+S24 3be2817    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (clean,
+               PASS)
+S25 3be2817    nbf_array sign-off +26.8   0       +9.2 FF   --         0       6,683.3 (own cells)
+               (clean,
+               PASS)
+S26 3be2817    eco1 top  sign-off +27.2   0       +9.1 FF   --         0       -- (4,756 cells
+               (clean,                                                         added)
+               PASS)
+S27 3be2817    nbf_tile  sign-off --      --      --        --         --      -- (one core, not
+               (release,                                                       ended)
+               stopped)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -123,6 +144,12 @@ Records
 * ``r12_clean_signoff.rst``: one ``make signoff`` of release 1.1 from a
   fresh clone, with the tile's run S17 and the top's run S18, our own
   checks, and the release runs.
+* ``r13_table_readback.rst``: the table read-back ECO of release 1.2 on
+  the routed 1.1 top (R13) with its partial sign-off runs S21 to S23, and
+  the clean run R14 of release 1.2 (S24 tile, S25 1.1 top, S26 ECO top),
+  each step's time and peak memory, the local CI run C1, and the tile's
+  release run S27, stopped before its end.
 
 Runs marked (tree) were built from a working tree between two commits,
-which their record names.
+which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of
+release 1.2.
