@@ -109,6 +109,12 @@ S26 3be2817    eco1 top  sign-off +27.2   0       +9.1 FF   --         0       -
 S27 3be2817    nbf_tile  sign-off --      --      --        --         --      -- (one core, not
                (release,                                                       ended)
                stopped)
+S28 3be2817    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (release,
+               PASS)
+S29 3be2817    eco1 top  sign-off +27.2   0       +9.1 FF   --         0       -- (4,756 cells
+               (release,                                                       added)
+               PASS)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -147,8 +153,9 @@ Records
 * ``r13_table_readback.rst``: the table read-back ECO of release 1.2 on
   the routed 1.1 top (R13) with its partial sign-off runs S21 to S23, and
   the clean run R14 of release 1.2 (S24 tile, S25 1.1 top, S26 ECO top),
-  each step's time and peak memory, the local CI run C1, and the tile's
-  release run S27, stopped before its end.
+  each step's time and peak memory, the local CI run C1, the tile's
+  release run S27, stopped before its end, and the release runs S28 (tile)
+  and S29 (ECO top).
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of

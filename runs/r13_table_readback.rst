@@ -315,8 +315,29 @@ clone, with its own output folder. A first try at four cores in a 13 GB
 memory group beside S25 was stopped by that group's limit after 921 s, in
 the coverage check. The second ran at one core in a 10 GB group beside S25
 and S26; it had passed 23 checks (the last ir, at 14,157 s) and had not
-ended when the session closed, so it gives no verdict. S28, the ECO top's
-release run, needs the record that S26 wrote (committed with this record
-in ``runs/signoff.csv``) and, from S26's 9,406 s, about two and a half
-hours alone on the machine; it was not started. Both remain for release
-1.2, each alone on the machine, since each peaks at about 29 GB.
+ended when the session closed, so it gives no verdict.
+
+S28 and S29 ran in a later session on the same clone and build, whose
+``runs/signoff.csv`` held the record that R14 wrote (the bytes committed
+in ``5adbe70``), with an empty ``HOME`` and the default core count, one
+after the other and nothing else running on the machine. S28 is
+``signoff run signoff/nbf_tile.toml --release --out
+build/signoff-release/nbf_tile``, S29 the same on
+``signoff/nbf_array_eco1.toml`` with ``--out
+build/signoff-release/nbf_array_eco1``:
+
+::
+
+  SIGNOFF PASS nbf_tile: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults                          (S28, 1,567 s)
+  SIGNOFF PASS nbf_array_eco1: 31 passed; not applicable: antenna, rebuilt,
+    faults                                           (S29, 6,630 s)
+
+The ``record`` check compares each run's figures with those of S24 and S26
+and passed (16 and 17 items). In S29 the goals passed 8 of 8 and the
+frozen check 6 of 6, with the same notes as S26 (983 placement changes
+and 3 clock-tree changes allowed by ``frozen.except``). Their figures
+equal S24's and S26's: setup +18.8 ps and hold +10.5 ps in the tile,
+setup +27.2 ps, hold +9.1 ps and 126.79 mW at the ECO top. S29 took
+6,630 s against S26's 9,406 s, which ran beside the one-core S27.
+The mutants check of S29 notes the same two survivors as S26 and S25.
