@@ -105,15 +105,6 @@ doc-picture: nbf_array-$(call last_stage,nbf_array)
 	  --lef $(TILE_VIEWS)/nbf_tile.lef $(KIT)/lef/fakeram_256x128.lef --out doc/images/nbf_array.svg
 	magick doc/images/nbf_array.svg doc/images/nbf_array.png
 
-# The ECO top of release 1.2, with the cells that the ECO added marked.
-.PHONY: doc-picture-eco1
-doc-picture-eco1: nbf_array_eco1-layout
-	scripts/floorplan_picture.py --def $(BUILD)/nbf_array_eco1/layout/nbf_array.def \
-	  --added-since $(BUILD)/nbf_array/$(call last_stage,nbf_array)/nbf_array.def \
-	  --added-label "cell added by the table read-back ECO" --title "nbf_array, release 1.2 (ECO on the routed 1.1 top)" \
-	  --lef $(TILE_VIEWS)/nbf_tile.lef $(KIT)/lef/fakeram_256x128.lef --out doc/images/nbf_array_eco1.svg
-	magick doc/images/nbf_array_eco1.svg doc/images/nbf_array_eco1.png
-
 .PHONY: clean help
 clean:
 	rm -rf $(BUILD)/$(LEVEL)
@@ -128,18 +119,19 @@ help:
 	@echo "make picture LEVEL=NAME PICTURE_FROM=STAGE"
 	@echo "                          a picture of a stage's layout, placement by default"
 	@echo "make doc-picture          the README's floorplan of the routed top, doc/images/nbf_array.svg and .png"
-	@echo "make doc-picture-eco1     the same for the ECO top of release 1.2, with the added cells marked"
 	@echo "make clean LEVEL=NAME     remove build/NAME"
 	@echo "make tool-versions        versions of the tools in tools/"
 	@echo "make LEVEL-scan-shift     shift a known sequence through every scan chain of the routed netlist"
 	@echo "make nbf_tile-reset-x     tile control outputs after a reset from X; NETLIST=1 for the routed netlist"
 	@echo "make nbf_array-reset-x    the same for the top and every tile in it; NETLIST=1 too"
 	@echo "make nbf_array-latency    broadcast (6) and table (7) spine latencies at every tile; NETLIST=1 too"
+	@echo "make nbf_array-table-fault"
+	@echo "                          a word planted wrong in table SRAM 5 must show in the host's read-back"
 	@echo "make nbf_array-flat-timing"
 	@echo "                          setup, hold and core_clk skew across both routed levels at SS and FF"
 	@echo "make vt-mix               SLVT share of each level's routed netlist and of the whole"
 	@echo "make doc-spine            doc/spine_report.rst from the routed top"
-	@echo "make nbf_array_eco1-read-path"
+	@echo "make nbf_array-read-path"
 	@echo "                          slack at SS from each table SRAM to the host read register, and at the ports"
 	@echo "make LEVEL-census         cells that layout added to a level, by purpose"
 	@echo "make LEVEL-clock-report   clock arrival by tree role, gates against their registers, clock power by role"
@@ -280,5 +272,5 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rule,$(level))))
 # HANDOFF
 include mk/handoff.mk
 
-# ECOS
-include mk/eco1.mk
+# TABLE READ-BACK
+include mk/table_checks.mk

@@ -54,7 +54,8 @@
       "+test=ahb_errors",
       "+test=pause",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=table_readback"
     ]
   },
   "spec": "doc/specification.rst",

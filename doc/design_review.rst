@@ -295,7 +295,8 @@ table SRAM. The faults it showed, and what became of them:
        select passes every port test.
      - The bench plants a wrong word in one SRAM's array and checks that
        only that select shows it, and that select 0 reads as in 1.1.
-     - ``make nbf_array_eco1-table-fault`` (the bench built with
+     - ``make nbf_array-table-fault`` (``nbf_array_eco1-table-fault`` in
+       1.2; the bench built with
        ``TABLE_FAULT``; sign-off does not let a bench look inside the
        design, so this run is our own)
    * - T4
@@ -325,7 +326,8 @@ table SRAM. The faults it showed, and what became of them:
      - The single-cycle read path was claimed without a derivation or a
        place for the host read register.
      - The register stays where 1.1 placed it (it is a 1.1 cell of the
-       ECO). ``doc/eco1_table_readback.rst`` derives the budget for the
+       ECO). The ECO's plan (``doc/eco1_table_readback.rst`` of commit
+       ``3be2817``) derives the budget for the
        farthest SRAM, about 290 um away.
      - Sign-off setup at SS on the ECO top, and the path reports of its
        layout stage
@@ -335,7 +337,8 @@ table SRAM. The faults it showed, and what became of them:
      - They join the ``core_clk`` chain of the nearest 1.1 flop, just
        ahead of it; the ECO's layout stage reports the chain and every
        chain's length.
-     - ``make nbf_array_eco1-scan-shift``
+     - ``make nbf_array_eco1-scan-shift`` in 1.2, ``make
+       nbf_array-scan-shift`` on main
 
 Worked without a fault: a host read with the array busy or ``CTRL.enable``
 set (ERROR, no SRAM read), a ``TABLE_SEL`` write followed at once by a

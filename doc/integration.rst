@@ -13,7 +13,8 @@ Release 1.2
 -----------
 
 Release 1.2 adds host read-back of every table SRAM, as an ECO on the
-routed 1.1 top (``doc/eco1_table_readback.rst``). The tile hard macro, the
+routed 1.1 top (its plan is ``doc/eco1_table_readback.rst`` of commit
+``3be2817``). The tile hard macro, the
 pins, their order, the outline and the place of every 1.1 cell are those
 of 1.1. Integration must take again the top's views, which ``make handoff``
 now builds from the ECO top:
@@ -21,8 +22,8 @@ now builds from the ECO top:
 * the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
 * nothing else: the abstract LEF and the plain SDC of both modes are byte
   for byte those of 1.1, and the tile's views do not change (``make
-  handoff`` and ``make handoff-1.1`` on the databases of the clean run
-  R14, whose manifests give the same digests for them). The top has no
+  handoff`` and ``make handoff-1.1`` of commit ``3be2817`` on the
+  databases of the clean run R14, whose manifests give the same digests for them). The top has no
   timing view of its own; it is timed from its netlist, SPEF and SDC.
 
 The top's SPEF grows from 51.8 to 134.3 MB, since the ECO's layout stage
@@ -43,8 +44,9 @@ Software that never writes ``TABLE_SEL`` reads table SRAM 0, as in 1.1. To
 check the eight copies, write the table, then for each k write k to
 ``TABLE_SEL`` and read back every word; a copy whose word differs feeds
 tile k with wrong coefficients. After a core or fab reset, read or write
-``TABLE_SEL`` again before the next table read. ``make handoff-1.1``
-builds the 1.1 views from the same checkout, in ``build/handoff-1.1``.
+``TABLE_SEL`` again before the next table read. The views of 1.2 and 1.1
+are built by ``make handoff`` on a checkout of ``3be2817`` (1.2, with
+``make handoff-1.1`` for 1.1 beside it) or of ``95b7468`` (1.1).
 
 Release 1.1
 -----------

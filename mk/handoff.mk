@@ -1,12 +1,9 @@
 # HANDOFF
 # Every view that chip integration takes, copied into one folder with a
-# manifest of sizes, digests and sources. 'make handoff' gives release 1.2,
-# whose top is the ECO on the routed 1.1 top; 'make handoff-1.1' gives the
-# views of release 1.1, which that top keeps, in HANDOFF_DIR-1.1.
+# manifest of sizes, digests and sources.
 HANDOFF_DIR ?= $(BUILD)/handoff
 TILE_LAST := $(BUILD)/nbf_tile/$(call last_stage,nbf_tile)
 ARRAY_LAST := $(BUILD)/nbf_array/$(call last_stage,nbf_array)
-ECO1_TOP := $(BUILD)/nbf_array_eco1
 
 # The router writes the top's abstract on its bounding box. The clipped copy
 # marks the notch free with OVERLAP shapes, which a reader takes only with a
@@ -22,7 +19,6 @@ $(1): $(4)
 	  --def $(2)/nbf_array.def --out $(3)/nbf_array.lef'
 endef
 $(eval $(call abstract_rule,nbf_array-abstract,$(ARRAY_LAST),$(BUILD)/nbf_array/abstract,nbf_array-$(call last_stage,nbf_array)))
-$(eval $(call abstract_rule,nbf_array_eco1-abstract,$(ECO1_TOP)/layout,$(ECO1_TOP)/abstract,nbf_array_eco1-layout))
 
 # Each mode's SDC is written out plain from the routed database.
 define mode_sdc_rule
@@ -35,14 +31,6 @@ $(1)-mode-sdc: $(1)-$(call last_stage,$(1))
 	  OUT=$(BUILD)/$(1)/sdc/$(1).$(mode).sdc $(PNR_COMMAND) scripts/mode_sdc.tcl &&) true'
 endef
 $(foreach level,$(LEVELS),$(eval $(call mode_sdc_rule,$(level))))
-
-.PHONY: nbf_array_eco1-mode-sdc
-nbf_array_eco1-mode-sdc: nbf_array_eco1-layout
-	@scripts/run_stage $(ECO1_TOP)/sdc $(ECO1_TOP)/layout/nbf_array.odb \
-	  constraints/nbf_array.func.sdc constraints/nbf_array.shift.sdc scripts/mode_sdc.tcl flow/common/session.tcl $(PNR_INPUTS) -- \
-	  bash -c '$(foreach mode,func shift,LEVEL=nbf_array STAGE_DIR=$(ECO1_TOP)/sdc MACRO_LIBS_SS="$(MACRO_LIBS_SS_nbf_array)" \
-	  IN_DB=$(ECO1_TOP)/layout/nbf_array.odb SDC=constraints/nbf_array.$(mode).sdc \
-	  OUT=$(ECO1_TOP)/sdc/nbf_array.$(mode).sdc $(PNR_COMMAND) scripts/mode_sdc.tcl &&) true'
 
 tile_views = nbf_tile/nbf_tile.gds=$(BUILD)/nbf_tile/gds/nbf_tile.gds \
   nbf_tile/nbf_tile.lef=$(TILE_VIEWS)/nbf_tile.lef \
@@ -61,13 +49,8 @@ array_views = nbf_array/nbf_array.gds=$(1) \
 
 TILE_HANDOFF := nbf_tile-$(call last_stage,nbf_tile) nbf_tile-views nbf_tile-gds nbf_tile-mode-sdc
 
-.PHONY: handoff handoff-1.1
-handoff: $(TILE_HANDOFF) nbf_array_eco1-layout nbf_array_eco1-gds nbf_array_eco1-abstract nbf_array_eco1-mode-sdc
+.PHONY: handoff
+handoff: $(TILE_HANDOFF) nbf_array-$(call last_stage,nbf_array) nbf_array-gds nbf_array-abstract nbf_array-mode-sdc
 	@python3 scripts/handoff.py --out $(HANDOFF_DIR) $(tile_views) \
-	  $(call array_views,$(ECO1_TOP)/gds/nbf_array.gds,$(ECO1_TOP)/abstract,$(ECO1_TOP)/layout,$(ECO1_TOP)/sdc) \
-	  signoff=signoff
-
-handoff-1.1: $(TILE_HANDOFF) nbf_array-$(call last_stage,nbf_array) nbf_array-gds nbf_array-abstract nbf_array-mode-sdc
-	@python3 scripts/handoff.py --out $(HANDOFF_DIR)-1.1 $(tile_views) \
 	  $(call array_views,$(BUILD)/nbf_array/gds/nbf_array.gds,$(BUILD)/nbf_array/abstract,$(ARRAY_LAST),$(BUILD)/nbf_array/sdc) \
 	  signoff=signoff

@@ -49,17 +49,11 @@ step array-equiv make nbf_array-equiv
 step tile-targets make nbf_tile-check
 step array-targets make nbf_array-check
 
-# ECO ON THE ROUTED TOP
-step eco1-layout make nbf_array_eco1-layout
-step eco1-slack slack_held nbf_array_eco1
-step eco1-equiv make nbf_array_eco1-equiv
-step eco1-table-fault make nbf_array_eco1-table-fault
-step eco1-function signoff run signoff/nbf_array_eco1.toml --only lock,design,bench --out build/ci/eco1-function
-
 # OWN CHECKS
 step tile-reset-x make nbf_tile-reset-x
 step array-reset-x make nbf_array-reset-x
 step array-latency make nbf_array-latency
+step array-table-fault make nbf_array-table-fault
 step tile-reset-x-netlist make nbf_tile-reset-x NETLIST=1
 step array-reset-x-netlist make nbf_array-reset-x NETLIST=1
 step array-latency-netlist make nbf_array-latency NETLIST=1

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Every level from its sources to GDS, the ECO on the 1.1 top, the sign-off
-# command on the tile, the 1.1 top and the ECO top, then our own checks;
-# each step's log is in build/signoff-steps, with its time and peak memory
-# in steps.tsv.
+# Every level from its sources to GDS, the sign-off command on the tile and
+# the top, then our own checks; each step's log is in build/signoff-steps,
+# with its time and peak memory in steps.tsv.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,16 +10,14 @@ source scripts/steps.sh
 
 # LAYOUT
 step flow make all
-step eco1-layout make nbf_array_eco1-layout
 step tile-gds make nbf_tile-gds
 step array-gds make nbf_array-gds
-step eco1-gds make nbf_array_eco1-gds
 
 # SIGN-OFF COMMAND
-# The tops' levels check reads the tile's run, so the tile goes first. The
-# two tops then run side by side while their peaks fit the memory budget;
-# the planned peaks are those measured in the clean run of release 1.2
-# (runs/r13_table_readback.rst), with some room. An open verdict (every
+# The top's levels check reads the tile's run, so the tile goes first. The
+# top's run then starts, and our own checks run beside it while their peaks
+# fit the memory budget; the planned peaks are those measured in the clean
+# run of release 1.2 (runs/r13_table_readback.rst), with some room. An open verdict (every
 # miss listed in signoff/pending) exits 0. SIGNOFF_OPTIONS adds options to
 # every run, such as --record after a layout change.
 TILE_SIGNOFF_MB=12000
@@ -29,7 +26,6 @@ OWN_CHECK_MB=6000
 FLAT_TIMING_MB=12000
 step tile-signoff signoff run signoff/nbf_tile.toml ${SIGNOFF_OPTIONS:-}
 beside array-signoff $TOP_SIGNOFF_MB signoff run signoff/nbf_array.toml ${SIGNOFF_OPTIONS:-}
-beside eco1-signoff $TOP_SIGNOFF_MB signoff run signoff/nbf_array_eco1.toml ${SIGNOFF_OPTIONS:-}
 
 # OWN CHECKS
 # They start as the memory budget allows, beside the tops' runs.
@@ -37,24 +33,17 @@ beside tile-targets $OWN_CHECK_MB make nbf_tile-check
 beside array-targets $OWN_CHECK_MB make nbf_array-check
 beside tile-scan-shift $OWN_CHECK_MB make nbf_tile-scan-shift
 beside array-scan-shift $OWN_CHECK_MB make nbf_array-scan-shift
-beside eco1-scan-shift $OWN_CHECK_MB make nbf_array_eco1-scan-shift
 beside tile-reset-x $OWN_CHECK_MB make nbf_tile-reset-x NETLIST=1
 beside array-reset-x $OWN_CHECK_MB make nbf_array-reset-x NETLIST=1
-beside eco1-reset-x $OWN_CHECK_MB make nbf_array_eco1-reset-x
 beside array-latency $OWN_CHECK_MB make nbf_array-latency NETLIST=1
-beside eco1-latency $OWN_CHECK_MB make nbf_array_eco1-latency
 beside vt-mix $OWN_CHECK_MB make vt-mix
-beside eco1-vt-mix $OWN_CHECK_MB make nbf_array_eco1-vt-mix
 beside spine $OWN_CHECK_MB make nbf_array-spine
-beside eco1-spine $OWN_CHECK_MB make nbf_array_eco1-spine
-beside eco1-targets $OWN_CHECK_MB make nbf_array_eco1-check
-beside eco1-equiv $OWN_CHECK_MB make nbf_array_eco1-equiv
-beside eco1-table-fault $OWN_CHECK_MB make nbf_array_eco1-table-fault
+beside array-table-fault $OWN_CHECK_MB make nbf_array-table-fault
+beside array-read-path $OWN_CHECK_MB make nbf_array-read-path
 beside flat-timing $FLAT_TIMING_MB make nbf_array-flat-timing
-beside eco1-flat-timing $FLAT_TIMING_MB make nbf_array_eco1-flat-timing
 join_steps
 
-# The clock report reads the ECO top's power table from its sign-off run.
-step eco1-clock-report make nbf_array_eco1-clock-report
+# The clock report reads the top's power table from its sign-off run.
+step array-clock-report make nbf_array-clock-report
 
 summary

@@ -60,7 +60,7 @@ module nbf_ahb_slave (
   logic supported;
 
   assign transfer  = ahb_hsel & ahb_htrans[1];
-  assign mapped    = ahb_haddr[12] | (ahb_haddr[11:4] == 8'd0);
+  assign mapped    = ahb_haddr[12] | (ahb_haddr[11:4] == 8'd0) | (ahb_haddr[11:2] == 10'h004);
   assign supported = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0) & mapped;
 
   // DATA PHASE EVENTS

@@ -40,6 +40,7 @@ module nbf_array #(
   logic         cfg_enable;
   logic [15:0]  cfg_cutoff;
   logic [15:0]  cfg_inv_rc2;
+  logic [2:0]   tbl_select;
   logic         tbl_req;
   logic         tbl_write;
   logic [7:0]   tbl_req_index;
@@ -137,6 +138,7 @@ module nbf_array #(
     .cfg_enable    (cfg_enable),
     .cfg_cutoff    (cfg_cutoff),
     .cfg_inv_rc2   (cfg_inv_rc2),
+    .tbl_select    (tbl_select),
     .tbl_req       (tbl_req),
     .tbl_write     (tbl_write),
     .tbl_req_index (tbl_req_index),
@@ -272,6 +274,7 @@ module nbf_array #(
     .tbl_coef       (tbl_coef),
     .host_req       (tbl_req),
     .host_write     (tbl_write),
+    .host_select    (tbl_select),
     .host_index     (tbl_req_index),
     .host_data      (tbl_req_data),
     .host_done      (tbl_done),

@@ -14,6 +14,7 @@ module nbf_regs (
   output logic         cfg_enable,
   output logic [15:0]  cfg_cutoff,
   output logic [15:0]  cfg_inv_rc2,
+  output logic [2:0]   tbl_select,
   output logic         tbl_req,
   output logic         tbl_write,
   output logic [7:0]   tbl_req_index,
@@ -35,12 +36,14 @@ module nbf_regs (
 
   // DECODE
   logic       table_access;
+  logic       select_access;
   logic [7:0] segment;
   logic [1:0] word;
   logic       guarded;
   logic       refused;
 
   assign table_access = hold_addr[12];
+  assign select_access = !hold_addr[12] & hold_addr[4];
   assign segment      = hold_addr[11:4];
   assign word         = hold_addr[3:2];
   assign guarded      = table_access | (hold_write & (word == 2'd2 | word == 2'd3));
@@ -69,12 +72,16 @@ module nbf_regs (
   assign respond      = (start & !launch) | finish_table;
 
   always_comb begin
-    case (word)
-      2'd0:    reg_rdata = {31'd0, cfg_enable};
-      2'd1:    reg_rdata = {31'd0, array_idle};
-      2'd2:    reg_rdata = {16'd0, cfg_cutoff};
-      default: reg_rdata = {16'd0, cfg_inv_rc2};
-    endcase
+    if (select_access) begin
+      reg_rdata = {29'd0, tbl_select};
+    end else begin
+      case (word)
+        2'd0:    reg_rdata = {31'd0, cfg_enable};
+        2'd1:    reg_rdata = {31'd0, array_idle};
+        2'd2:    reg_rdata = {16'd0, cfg_cutoff};
+        default: reg_rdata = {16'd0, cfg_inv_rc2};
+      endcase
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -121,13 +128,24 @@ module nbf_regs (
       cfg_enable  <= 1'b0;
       cfg_cutoff  <= '0;
       cfg_inv_rc2 <= '0;
-    end else if (start && !refused && hold_write && !table_access) begin
+    end else if (start && !refused && hold_write && !table_access && !select_access) begin
       case (word)
         2'd0:    cfg_enable  <= hold_wdata[0];
         2'd2:    cfg_cutoff  <= hold_wdata[15:0];
         2'd3:    cfg_inv_rc2 <= hold_wdata[15:0];
         default: ;
       endcase
+    end
+  end
+
+  // TABLE READ SELECT
+  // Not guarded by enable or idle, since it only steers table reads and
+  // those are refused in that state.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tbl_select <= '0;
+    end else if (start && hold_write && select_access) begin
+      tbl_select <= hold_wdata[2:0];
     end
   end
 

@@ -10,6 +10,7 @@ module nbf_table_spine #(
   output logic [NUM_TILES-1:0][119:0]        tbl_coef,
   input  logic                               host_req,
   input  logic                               host_write,
+  input  logic [2:0]                         host_select,   // static while the host reads
   input  logic [7:0]                         host_index,
   input  logic [127:0]                       host_data,
   output logic                               host_done,
@@ -30,7 +31,7 @@ module nbf_table_spine #(
   logic                       host1_clk;
   logic                       host_read_clk;
 
-  logic [127:0]               table0_data;
+  logic [NUM_TILES-1:0][127:0] table_data;
   logic [TEETH-1:0]           tooth_busy;
   logic                       host2_first_req;
   logic                       host2_first_write;
@@ -135,9 +136,9 @@ module nbf_table_spine #(
 
       // Table SRAM
       // The host wins the SRAM outright. Its accesses come only while the
-      // array is idle, when no tile reads. Only table 0 answers a host read,
-      // every table takes a host write.
-      assign host_enable = host2_req_q && (host2_write_q || TILE == 0);
+      // array is idle, when no tile reads. Only the selected table answers a
+      // host read, every table takes a host write.
+      assign host_enable = host2_req_q && (host2_write_q || host_select == TILE);
 
       sram_256x128 u_ram (
         .clk        (clk),
@@ -200,10 +201,7 @@ module nbf_table_spine #(
 
       assign tbl_coef[TILE] = coef6_q;
       assign tile_busy[k] = |{read1_q, read2_q, read3_q, read4_q, read5_q};
-
-      if (TILE == 0) begin : g_host_data
-        assign table0_data = ram_data;
-      end
+      assign table_data[TILE] = ram_data;
     end
 
     assign tooth_busy[t] = |tile_busy;
@@ -235,7 +233,7 @@ module nbf_table_spine #(
   );
 
   always_ff @(posedge host_read_clk) begin
-    host_read_q <= table0_data;
+    host_read_q <= table_data[host_select];
   end
 
   assign host_done = host_done_q;
