@@ -3,7 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Other work shares the machine, so CI plans its own peaks to 30 GB.
 STEP_LOGS=build/ci
+MEMORY_BUDGET_MB=${MEMORY_BUDGET_MB:-30000}
 source scripts/steps.sh
 
 # A placed or routed stage must not end with negative slack unless
@@ -29,38 +31,58 @@ slack_held() {
   fi
 }
 
-# SPECIFICATION AND MODEL
-step lock signoff lock
-step model python3 model/test_model.py
-step cases python3 model/make_cases.py --check
+# Steps run side by side within the memory budget and the machine's cores.
+# A layout stage, a simulation, an equivalence run and flat timing each
+# take 4 threads, and the sign-off runs get the cores given by -j. Steps
+# that read a level's layout wait for its stages, so no two make runs ever
+# build the same stage.
+
+# TILE LAYOUT
+beside_step tile-flow "" 2500 4 make nbf_tile-views
 
 # FUNCTION
-step array-function signoff run signoff/nbf_array.toml --only lock,design,bench,mutants,coverage --out build/ci/array-function
-step tile-function signoff run signoff/nbf_tile.toml --only lock,design,bench --out build/ci/tile-function
+# The top's mutants take most of CI's time, so that run starts first and
+# keeps the most cores.
+beside_step array-function "" 13000 6 signoff run signoff/nbf_array.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/array-function
+beside_step tile-function "" 5000 1 signoff run signoff/nbf_tile.toml -j 1 --only lock,design,bench --out build/ci/tile-function
 
-# FLOW AT FULL SIZE
-step flow make all
-step tile-slack slack_held nbf_tile
-step array-slack slack_held nbf_array
-step tile-early signoff run signoff/nbf_tile.toml --early build/nbf_tile/place/nbf_tile.def --out build/ci/tile-early
-step array-early signoff run signoff/nbf_array.toml --early build/nbf_array/place/nbf_array.def --out build/ci/array-early
-step tile-equiv make nbf_tile-equiv
-step array-equiv make nbf_array-equiv
-step tile-targets make nbf_tile-check
-step array-targets make nbf_array-check
+# SPECIFICATION AND MODEL
+beside_step lock "" 200 1 signoff lock
+beside_step model "" 200 1 python3 model/test_model.py
+beside_step cases "" 200 1 python3 model/make_cases.py --check
 
-# OWN CHECKS
-step tile-reset-x make nbf_tile-reset-x
-step array-reset-x make nbf_array-reset-x
-step array-latency make nbf_array-latency
-step array-table-fault make nbf_array-table-fault
-step tile-reset-x-netlist make nbf_tile-reset-x NETLIST=1
-step array-reset-x-netlist make nbf_array-reset-x NETLIST=1
-step array-latency-netlist make nbf_array-latency NETLIST=1
-step tile-scan-shift make nbf_tile-scan-shift
-step array-scan-shift make nbf_array-scan-shift
-step vt-mix make vt-mix
-step bumps-current bash -c 'python3 scripts/power_sources.py build/nbf_array/pdn/bumps.tsv --out build/ci/bumps.toml && cmp build/ci/bumps.toml signoff/nbf_array.bumps.toml'
-open_step flat-timing flat_timing make nbf_array-flat-timing
+# RTL CHECKS
+beside_step tile-reset-x "" 500 4 make nbf_tile-reset-x
+beside_step array-reset-x "" 1500 4 make nbf_array-reset-x
+beside_step array-latency "" 1000 4 make nbf_array-latency
+beside_step array-table-fault "" 1000 4 make nbf_array-table-fault
+
+# TOP LAYOUT
+# make all finds the tile's stages and views up to date and runs the top's.
+wait_steps tile-flow
+beside_step flow "" 4000 4 make all
+
+# TILE CHECKS
+beside_step tile-slack "" 100 1 slack_held nbf_tile
+beside_step tile-targets "" 500 1 make nbf_tile-check
+beside_step tile-early "" 4500 4 signoff run signoff/nbf_tile.toml -j 4 --early build/nbf_tile/place/nbf_tile.def --out build/ci/tile-early
+beside_step tile-equiv "" 1500 4 make nbf_tile-equiv
+beside_step tile-reset-x-netlist "" 1000 4 make nbf_tile-reset-x NETLIST=1
+beside_step tile-scan-shift "" 500 4 make nbf_tile-scan-shift
+
+# TOP CHECKS
+# The longest go first.
+wait_steps flow
+beside_step flat-timing flat_timing 3500 4 make nbf_array-flat-timing
+beside_step array-early "" 4000 4 signoff run signoff/nbf_array.toml -j 4 --early build/nbf_array/place/nbf_array.def --out build/ci/array-early
+beside_step array-scan-shift "" 3200 4 make nbf_array-scan-shift
+beside_step array-slack "" 100 1 slack_held nbf_array
+beside_step array-targets "" 500 1 make nbf_array-check
+beside_step vt-mix "" 700 1 make vt-mix
+beside_step bumps-current "" 100 1 bash -c 'python3 scripts/power_sources.py build/nbf_array/pdn/bumps.tsv --out build/ci/bumps.toml && cmp build/ci/bumps.toml signoff/nbf_array.bumps.toml'
+beside_step array-equiv "" 1500 4 make nbf_array-equiv
+beside_step array-reset-x-netlist "" 3000 4 make nbf_array-reset-x NETLIST=1
+beside_step array-latency-netlist "" 3000 4 make nbf_array-latency NETLIST=1
+join_steps
 
 summary

@@ -92,42 +92,77 @@ open_step() {
 # once the planned peaks of the steps already running and its own fit in
 # MEMORY_BUDGET_MB; until then it waits for them to end. 'join_steps'
 # waits for all and reports them in the order they were started.
+# 'beside_step NAME KEY PEAK_MB CORES COMMAND' does the same for a step
+# that may stay open under KEY (empty for none) and also waits until its
+# CORES fit in CORE_BUDGET beside those of the steps running. 'wait_steps
+# NAME...' waits for the named steps to end, and join_steps reports them.
 MEMORY_BUDGET_MB=${MEMORY_BUDGET_MB:-$(awk '/^MemTotal/ {printf "%d", $2 / 1024 * 0.85}' /proc/meminfo)}
+CORE_BUDGET=${CORE_BUDGET:-$(nproc)}
 beside_names=()
+beside_keys=()
 beside_peaks=()
+beside_cores=()
 beside_pids=()
 
-running_peak() {
+# Sum of one planned figure (peaks or cores) over the steps still running.
+running_sum() {
+  local -n planned=$1
   local sum=0 index
   for index in "${!beside_pids[@]}"; do
     if kill -0 "${beside_pids[$index]}" 2>/dev/null; then
-      sum=$((sum + beside_peaks[index]))
+      sum=$((sum + planned[index]))
     fi
   done
   echo "$sum"
 }
 
-beside() {
-  local name=$1 peak=$2
-  shift 2
-  while [ $(($(running_peak) + peak)) -gt "$MEMORY_BUDGET_MB" ] && [ "$(running_peak)" -gt 0 ]; do
-    sleep 10
+running_peak() {
+  running_sum beside_peaks
+}
+
+beside_step() {
+  local name=$1 key=$2 peak=$3 cores=$4
+  shift 4
+  while [ "$(running_peak)" -gt 0 ] && {
+    [ $(($(running_peak) + peak)) -gt "$MEMORY_BUDGET_MB" ] ||
+    [ $(($(running_sum beside_cores) + cores)) -gt "$CORE_BUDGET" ]; }; do
+    sleep 5
   done
-  echo "== $name (beside, planned peak $peak MB of $MEMORY_BUDGET_MB): $*"
-  measure_step "$name" "" "$@" &
+  echo "== $name (beside, planned peak $peak MB of $MEMORY_BUDGET_MB, $cores of $CORE_BUDGET cores): $*"
+  measure_step "$name" "$key" "$@" &
   beside_names+=("$name")
+  beside_keys+=("$key")
   beside_peaks+=("$peak")
+  beside_cores+=("$cores")
   beside_pids+=($!)
+}
+
+beside() {
+  beside_step "$1" "" "$2" 0 "${@:3}"
+}
+
+wait_steps() {
+  local name index
+  for name in "$@"; do
+    for index in "${!beside_names[@]}"; do
+      [ "${beside_names[$index]}" = "$name" ] || continue
+      while kill -0 "${beside_pids[$index]}" 2>/dev/null; do
+        sleep 2
+      done
+    done
+  done
 }
 
 join_steps() {
   local index
   for index in "${!beside_pids[@]}"; do
     wait "${beside_pids[$index]}" || true
-    report_step "${beside_names[$index]}" ""
+    report_step "${beside_names[$index]}" "${beside_keys[$index]}"
   done
   beside_names=()
+  beside_keys=()
   beside_peaks=()
+  beside_cores=()
   beside_pids=()
 }
 
