@@ -128,7 +128,9 @@ beside_step() {
     [ $(($(running_sum beside_cores) + cores)) -gt "$CORE_BUDGET" ]; }; do
     sleep 5
   done
-  echo "== $name (beside, planned peak $peak MB of $MEMORY_BUDGET_MB, $cores of $CORE_BUDGET cores): $*"
+  local plan="planned peak $peak MB of $MEMORY_BUDGET_MB"
+  [ "$cores" -gt 0 ] && plan+=", $cores of $CORE_BUDGET cores"
+  echo "== $name (beside, $plan): $*"
   measure_step "$name" "$key" "$@" &
   beside_names+=("$name")
   beside_keys+=("$key")
