@@ -135,6 +135,8 @@ help:
 	@echo "                          slack at SS from each table SRAM to the host read register, and at the ports"
 	@echo "make LEVEL-census         cells that layout added to a level, by purpose"
 	@echo "make LEVEL-clock-report   clock arrival by tree role, gates against their registers, clock power by role"
+	@echo "make nbf_array-power-breakdown"
+	@echo "                          the top's own cells and power by purpose, from the sign-off power table"
 	@echo "make handoff              every view for chip integration in build/handoff, with MANIFEST.tsv"
 	@echo "make ci                   every check that CI runs (scripts/ci.sh)"
 	@echo "make signoff              every level to GDS, the sign-off command on each, and our own checks"
@@ -268,6 +270,26 @@ $(1)-clock-report: $(1)-$(call last_stage,$(1))
 	else echo "no sign-off power table for $(1): clock power left out"; fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_report_rule,$(level))))
+
+# POWER BY PURPOSE
+# The top's own cells by purpose from the sign-off power table, which must
+# add up with the macros to the sign-off report's power_mw. The layout is not
+# rebuilt first, because the table belongs to the layout that sign-off ran on.
+# The clock's wire and pin split is added when the sign-off TT SPEF is there.
+POWER_SIGNOFF := $(BUILD)/signoff/nbf_array
+POWER_STAGE := $(BUILD)/nbf_array/$(call last_stage,nbf_array)
+.PHONY: nbf_array-power-breakdown
+nbf_array-power-breakdown:
+	@[ -f $(POWER_SIGNOFF)/power/instances.tsv ] \
+	  || { echo "no sign-off power table $(POWER_SIGNOFF)/power/instances.tsv: run make signoff first" >&2; exit 1; }
+	@python3 scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv \
+	  --report $(POWER_SIGNOFF)/report.json --routed $(POWER_STAGE)/nbf_array.v --def $(POWER_STAGE)/nbf_array.def \
+	  --synth $(BUILD)/nbf_array/synth/nbf_array.v --lef $(MACRO_LEFS_nbf_array) --config signoff/nbf_array.toml \
+	  --macro-report nbf_tile=$(BUILD)/signoff/nbf_tile/report.json \
+	  $(if $(wildcard $(POWER_SIGNOFF)/parasitics/TT.spef),--spef $(POWER_SIGNOFF)/parasitics/TT.spef \
+	    --liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*) $(TILE_VIEWS)/nbf_tile_tt.lib \
+	    $(KIT)/lib/NLDM/fakeram_256x128.lib) \
+	  --out $(BUILD)/nbf_array/power_breakdown.rst
 
 # HANDOFF
 include mk/handoff.mk
