@@ -263,6 +263,54 @@ lassign [stats $fanouts] count fanout_mean fanout_low fanout_high
 puts $report [format "clock gates %d: registers %.0f mean (%d to %d)" $count $fanout_mean [expr {int($fanout_low)}] [expr {int($fanout_high)}]]
 puts $report [format "  gate to centroid of its registers %.1f um mean, %.1f um max" $offset_mean $offset_high]
 puts $report [format "  half perimeter of its registers   %.1f um mean, %.1f um max" $span_mean $span_high]
+
+# POWER ESTIMATE
+# With POWER set, the clock cells' power at this corner by role, for
+# judging trees between sign-off runs. Ungated cells toggle every cycle, so
+# their figure is firm; cells behind a gate take the default activity of
+# the gate's enable, so theirs is an estimate.
+if {[info exists ::env(POWER)] && $::env(POWER) ne ""} {
+  set names [lmap cell $cells {lindex $cell 0}]
+  set by_role {}
+  foreach cell $cells {
+    dict set by_role [string map {\\ {}} [lindex $cell 0]] [lindex $cell 2]
+  }
+  report_power -instances [get_cells $names] -digits 6 > $out_dir/clock_power_cells.txt
+  set in [open $out_dir/clock_power_cells.txt]
+  set lines [split [read $in] "\n"]
+  close $in
+  set sums {}
+  set read 0
+  foreach line $lines {
+    if {[llength $line] == 5 && [string is double -strict [lindex $line 0]]} {
+      lassign $line internal switching leakage total name
+      set name [string map {\\ {}} $name]
+      if {![dict exists $by_role $name]} {
+        error "clock tree report: power line for $name, which is not a clock cell"
+      }
+      set role [dict get $by_role $name]
+      foreach {key value} [list internal $internal switching $switching leakage $leakage total $total] {
+        dict set sums $role $key [expr {[dict exists $sums $role $key] ? [dict get $sums $role $key] + $value : $value}]
+      }
+      incr read
+    }
+  }
+  if {$read != [llength $names]} {
+    error "clock tree report: power read for $read of [llength $names] clock cells"
+  }
+  puts $report [format "%-8s %10s %10s %10s %10s   (mW at %s, estimate)" role internal switching leakage total $corner]
+  set all 0.0
+  foreach role {root trunk gate leaf} {
+    if {![dict exists $sums $role]} {
+      continue
+    }
+    set row [dict get $sums $role]
+    puts $report [format "%-8s %10.3f %10.3f %10.3f %10.3f" $role [expr {[dict get $row internal] * 1e3}] \
+      [expr {[dict get $row switching] * 1e3}] [expr {[dict get $row leakage] * 1e3}] [expr {[dict get $row total] * 1e3}]]
+    set all [expr {$all + [dict get $row total]}]
+  }
+  puts $report [format "%-8s %43.3f" all [expr {$all * 1e3}]]
+}
 close $report
 
 set in [open $out_dir/clock_tree.txt]

@@ -41,6 +41,24 @@ proc core_cell_count {} {
   return $count
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 # SRAM CLOCK PINS
 # The tree builder puts SRAMs on a macro tree of their own, which reaches
 # them about 150 ps before the registers. Their clock pins are therefore
@@ -61,54 +79,223 @@ foreach inst [$block getInsts] {
 
 # TILE CLOCK BRANCH
 # The eight tiles are the main sinks, and their own trees take about 185 ps
-# at SS. They get a branch of their own from the pin at the notch corner:
-# west along the middle of the trunk, down and up past SRAM column A to the
-# teeth of the left column, and over tile 6 into tooth R1. Each node is a point
-# in um and its parent. Every tile pin is four buffers from the pin, with
-# 104 to 128 um of wire between two of them; a fifth buffer on each path
-# cost more in its own delay than it saved in wire. The near end of tooth
-# R1 is padded to four stages, and its tiles still see the clock before the
-# others, since their wire is 165 um shorter.
+# at SS. They get a branch of their own from the pin at the notch corner.
+# The tiles pair up by their clock pins, which face each other across a
+# channel, and each pair's midpoint is reached in four buffers: one at the
+# pin and one at each third of an L-shaped route that leaves the pin along
+# its row, turns along a column and ends along the pair's channel. The
+# tiles left of the pin take the column of the SRAMs beside them, those to
+# its right the pin's own. Buffers of two routes that fall within 40 um of
+# each other are shared, and one that falls on a block slides along its
+# route to the nearest free place. Between two buffers lie 104 to 128 um
+# of wire; a fifth buffer on each path cost more in its own delay than it
+# saved in wire.
 source flow/common/clock_tree.tcl
 set cells_before_tree [core_cell_count]
 set clock_net [[$block findBTerm core_clk] getNet]
-set branch_nodes {
-  root     {308 206} pin
-  west     {197 206} root
-  l1_trunk {170 120} west
-  l1_tooth { 85  92} l1_trunk
-  l2_trunk {170 290} west
-  l2_tooth { 85 317} l2_trunk
-  r1_root  {330 100} root
-  r1_pad   {360 100} r1_root
-  r1_near  {389 100} r1_pad
-  r1_mid   {450 100} r1_root
-  r1_far   {554 100} r1_mid
-}
-set branch {}
-foreach {name point parent} $branch_nodes {
-  set input [expr {$parent eq "pin" ? $clock_net : [clock_output [dict get $branch $parent]]}]
-  set location [lmap value $point {expr {round($value * $dbu)}}]
-  dict set branch $name [clock_buffer clkbuf_tile_$name BUFx24_ASAP7_75t_SL $input $location]
-}
-set branch_leaves [lmap name {l1_tooth l2_tooth r1_near r1_far} {dict get $branch $name}]
+set pin_point [clock_center [lindex [[$block findBTerm core_clk] getBPins] 0]]
+
+set tiles {}
+set blocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "nbf_tile"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [[$inst findITerm core_clk] getBBox]
-  set point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  set leaf [lindex $branch_leaves [clock_nearest $point [lmap leaf $branch_leaves {clock_center $leaf}]]]
-  clock_move_sinks [list $inst] core_clk [clock_output $leaf]
+  lappend blocks [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "nbf_tile"} {
+    lappend tiles $inst
+  }
 }
+
+proc tile_pin {tile} {
+  clock_center [$tile findITerm core_clk]
+}
+
+proc on_block {point} {
+  lassign $point x y
+  set margin [ord::microns_to_dbu 1.0]
+  foreach box $::blocks {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Point at a distance along a route of corner points.
+proc point_along {route distance} {
+  set here [lindex $route 0]
+  foreach next [lrange $route 1 end] {
+    set step [distance $here $next]
+    if {$distance <= $step} {
+      if {$step == 0} {
+        return $here
+      }
+      set share [expr {double($distance) / $step}]
+      return [list [expr {round([lindex $here 0] + $share * ([lindex $next 0] - [lindex $here 0]))}] \
+        [expr {round([lindex $here 1] + $share * ([lindex $next 1] - [lindex $here 1]))}]]
+    }
+    set distance [expr {$distance - $step}]
+    set here $next
+  }
+  return $here
+}
+
+proc route_length {route} {
+  set length 0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    incr length [distance $a $b]
+  }
+  return $length
+}
+
+proc free_point_along {route distance} {
+  set length [route_length $route]
+  set step [ord::microns_to_dbu 1.0]
+  for {set offset 0} {$offset <= $length} {incr offset $step} {
+    foreach candidate [list [expr {$distance - $offset}] [expr {$distance + $offset}]] {
+      if {$candidate >= 0 && $candidate <= $length && ![on_block [point_along $route $candidate]]} {
+        return [point_along $route $candidate]
+      }
+    }
+  }
+  error "no free place on the tile clock route"
+}
+
+# Tile pairs, each tile with the nearest other one.
+set pairs {}
+set left $tiles
+while {[llength $left] > 1} {
+  set tile [lindex $left 0]
+  set left [lrange $left 1 end]
+  set partner [lindex $left [clock_nearest [tile_pin $tile] [lmap other $left {tile_pin $other}]]]
+  set left [lsearch -all -inline -not -exact $left $partner]
+  lappend pairs [list $tile $partner]
+}
+if {[llength $left]} {
+  lappend pairs $left
+}
+
+# Column of the left tiles: the middle of the SRAMs nearest their inner edge.
+set left_edge ""
+foreach pair $pairs {
+  foreach tile $pair {
+    if {[lindex [tile_pin $tile] 0] < [lindex $pin_point 0]} {
+      set edge [[$tile getBBox] xMax]
+      set left_edge [expr {$left_edge eq "" ? $edge : max($left_edge, $edge)}]
+    }
+  }
+}
+set left_column ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128" || $left_edge eq "" || [[$inst getBBox] xMin] < $left_edge} {
+    continue
+  }
+  if {$left_column eq "" || [[$inst getBBox] xMin] < [lindex $left_column 0]} {
+    set left_column [list [[$inst getBBox] xMin] [lindex [clock_center $inst] 0]]
+  }
+}
+
+set root [clock_buffer clkbuf_tile_root BUFx24_ASAP7_75t_SL $clock_net $pin_point]
+set branch [dict create root $root]
+set nodes {}
+set out [open $stage_dir/tile_branch.txt w]
+set pair_index 0
+foreach pair $pairs {
+  set ends [lmap tile $pair {tile_pin $tile}]
+  set end [list [expr {[tcl::mathop::+ {*}[lmap p $ends {lindex $p 0}]] / [llength $ends]}] \
+    [expr {[tcl::mathop::+ {*}[lmap p $ends {lindex $p 1}]] / [llength $ends]}]]
+  set column [expr {[lindex $end 0] < [lindex $pin_point 0] ? [lindex $left_column 1] : [lindex $pin_point 0]}]
+  set route [list $pin_point [list $column [lindex $pin_point 1]] [list $column [lindex $end 1]] $end]
+  set length [route_length $route]
+  set parent $root
+  foreach stage {1 2 3} {
+    set point [expr {$stage == 3 ? $end : [free_point_along $route [expr {$stage * $length / 3}]]}]
+    set shared ""
+    foreach node $nodes {
+      lassign $node node_stage node_point node_inst
+      if {$node_stage == $stage && [distance $node_point $point] < [ord::microns_to_dbu 40.0]} {
+        set shared $node_inst
+      }
+    }
+    if {$shared eq ""} {
+      set name clkbuf_tile_${stage}_[llength $nodes]
+      set shared [clock_buffer $name BUFx24_ASAP7_75t_SL [clock_output $parent] $point]
+      lappend nodes [list $stage $point $shared]
+      dict set branch $name $shared
+      puts $out [format "%-22s %-22s %8.1f %8.1f" $name [$parent getName] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+    }
+    set parent $shared
+  }
+  clock_move_sinks $pair core_clk [clock_output $parent]
+  puts $out "  tiles [join [lmap tile $pair {$tile getName}]] from [$parent getName], route [expr {$length / double($dbu)}] um"
+  incr pair_index
+}
+close $out
 detailed_placement
 # The branch's long wires go on M6 and M7, whose resistance is 12 ohm/um
 # against 19 on M5.
 dict for {name inst} $branch {
-  set net [[clock_output $inst] getName]
-  set_net_routing -layers M6-M7 [get_nets $net]
+  set_net_routing -layers M6-M7 [get_nets [[clock_output $inst] getName]]
+}
+
+# The tiles of the short routes see the clock first. The buffers that
+# serve only them are made smaller, one size at a time, until every tile
+# pin is within 8 ps of the latest at SS, which also saves their power.
+set smaller {
+  BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+}
+proc tile_arrivals {} {
+  estimate_parasitics -placement
+  set times {}
+  foreach tile $::tiles {
+    dict set times [$tile getName] [get_property [get_pins "[$tile getName]/core_clk"] arrival_max_rise]
+  }
+  return $times
+}
+set_propagated_clock [get_clocks core_clk]
+set arrivals_before [tile_arrivals]
+for {set round 0} {$round < 8} {incr round} {
+  set times [tile_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set changed 0
+  foreach pair $pairs {
+    set earliest [tcl::mathfunc::min {*}[lmap tile $pair {dict get $times [$tile getName]}]]
+    if {$earliest >= $latest - 8.0} {
+      continue
+    }
+    set buffer [[driver_of [[[lindex $pair 0] findITerm core_clk] getNet]] getInst]
+    while {$buffer ne $root} {
+      set master [[$buffer getMaster] getName]
+      if {[dict exists $smaller $master]} {
+        $buffer swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+        set changed 1
+      }
+      set parent [[driver_of [input_net $buffer]] getInst]
+      if {[llength [clock_sinks [clock_output $parent]]] > 1} {
+        break
+      }
+      set buffer $parent
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set times [tile_arrivals]
+set out [open $stage_dir/tile_branch.txt a]
+foreach tile $tiles {
+  puts $out [format "%-20s %6.1f ps at SS before balancing, %6.1f ps after" [$tile getName] \
+    [dict get $arrivals_before [$tile getName]] [dict get $times [$tile getName]]]
+}
+close $out
+
+dict for {name inst} $branch {
   set_dont_touch [get_cells [$inst getName]]
-  set_dont_touch [get_nets $net]
+  set_dont_touch [get_nets [[clock_output $inst] getName]]
 }
 
 # REGISTER TREES
@@ -128,88 +315,204 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 -max_skew 25 -apply_ndr half
 set branch_input [[[dict get $branch root] findITerm A] getNet]
 puts "tile branch fed from [$branch_input getName]"
+
+# ROOT BUFFERS
+# The largest clock buffers sat at the pin, by the notch's inner corner,
+# where the rows and the supply grid end, and drew the top's worst VSS drop
+# (2.27% of VDD in 1.2). Those within 15 um of the pin that drive no
+# register or gate are spread over the rows below and to its left, 6 um
+# and two rows apart.
+set near_pin {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [distance [center $inst] $pin_point] >= [ord::microns_to_dbu 15.0]} {
+    continue
+  }
+  set drives_sinks 0
+  foreach load [clock_sinks [clock_output $inst]] {
+    if {[register_cell $load] || [string match ICG* [[$load getMaster] getName]]} {
+      set drives_sinks 1
+    }
+  }
+  if {!$drives_sinks} {
+    lappend near_pin $inst
+  }
+}
+set step 0
+foreach inst $near_pin {
+  incr step
+  clock_move $inst [list [expr {[lindex $pin_point 0] - round((4 + 6 * $step) * $dbu)}] \
+    [expr {[lindex $pin_point 1] - round(0.54 * $step * $dbu)}]]
+}
+puts "root buffers spread from the pin: [join [lmap inst $near_pin {$inst getName}]]"
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
-# the net two levels above an ungated leaf. A leaf buffer far off made the
-# SRAM clock 80 ps late at FF. The earlier clock also widens the window for
-# the port paths into the SRAMs, whose hold cells cost more setup at SS
-# than they give hold at FF. A leaf is ungated when only buffers lie
-# between it and core_clk.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
+# SRAM CLOCKS
+# Each SRAM gets a clock buffer of its own beside its clock pin. The SRAM
+# holds its inputs 50 ps after its clock at every corner, against a few ps
+# for a register, so its clock is tapped from the ungated trunk where it
+# comes 35 ps at SS (15 to 20 ps at FF) before the clock of the registers
+# that drive its inputs. Tapped two levels above a register leaf, it came
+# 13 ps after them at FF (median), and 1,542 hold cells padded the SRAMs'
+# inputs in 1.1. The earlier clock also gives the SRAMs' outputs, 218 ps
+# after the clock, that much more of the cycle.
+proc arrival_ps {iterm} {
+  set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "no timing pin for [[$iterm getInst] getName]"
   }
-  return ""
+  get_property $pin arrival_max_rise
 }
 
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
+# Registers in the fan-in of an SRAM's inputs, through any logic.
+proc input_registers {ram} {
+  set found {}
+  set seen {}
+  set nets {}
+  foreach iterm [$ram getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
   }
-  return "NULL"
-}
-
-proc ungated_leaf {net} {
-  while {[$net getName] ne "core_clk"} {
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      return 0
+    if {$driver eq ""} {
+      continue
     }
-    set net [input_net [$driver getInst]]
-    if {$net eq "NULL"} {
-      return 0
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[register_cell $inst]} {
+      lappend found $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$iterm getNet]
+      }
     }
   }
-  return 1
+  return $found
 }
 
-set feeds {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![register_cell $inst]} {
-    continue
-  }
-  set leaf [$clock_pin getNet]
-  set driver [driver_of $leaf]
-  if {$driver eq "" || ![ungated_leaf $leaf]} {
-    continue
-  }
-  set parent [input_net [$driver getInst]]
-  if {[$parent getName] eq "core_clk"} {
-    continue
-  }
-  set feed [input_net [[driver_of $parent] getInst]]
-  if {[$feed getName] ne "core_clk" && ![dict exists $feeds $feed]} {
-    dict set feeds $feed [center [driver_of $feed]]
+# Ungated trunk nets, with their driver's place and the arrival at its
+# output. The tile branch and the leaves at registers are left out, since
+# a far load on a leaf slowed the SRAM and every register on it. The feed
+# is the latest of those that reach the SRAM in time, at 0.3 ps/um of
+# wire and 120 um at most.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set trunk {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]] || [string match clkbuf_tile_* [$inst getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {[$out getNet] eq "NULL"} {
+      continue
+    }
+    lappend nets [$out getNet]
+    set feeds_registers 0
+    foreach load [[$out getNet] getITerms] {
+      if {[$load isInputSignal] && [register_cell [$load getInst]]} {
+        set feeds_registers 1
+      }
+    }
+    if {!$feeds_registers} {
+      dict set trunk [$out getNet] [list [center $inst] [arrival_ps $out]]
+    }
   }
 }
 
+set sram_lead 35.0
+set buffer_delay 20.0
+set wire_delay 0.3
+set longest_feed 120
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set out [open $stage_dir/sram_clocks.txt w]
+puts $out [format "%-52s %-28s %7s %7s %7s %7s" SRAM feed "um" "drivers" "aim" "clock"]
+set sram_rows {}
 set index 0
 foreach iterm $ram_clocks {
+  set ram [$iterm getInst]
+  set registers [input_registers $ram]
+  if {![llength $registers]} {
+    error "no register drives SRAM [$ram getName]"
+  }
+  set times [lmap register $registers {arrival_ps [$register findITerm CLK]}]
+  set drivers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set aim [expr {$drivers - $sram_lead}]
   set pin [center $iterm]
-  lassign [lindex [lsort -integer -index 0 [lmap {net driver} $feeds {
-    list [distance $driver $pin] $net
-  }]] 0] reach feed
-  set ram_box [[$iterm getInst] getBBox]
+  set candidates {}
+  dict for {net place} $trunk {
+    lassign $place point time
+    set reach [distance $point $pin]
+    set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
+    if {$expected <= $aim && $reach <= $longest_feed * $dbu} {
+      lappend candidates [list $expected $reach $net]
+    }
+  }
+  # Failing that, the earliest net within twice the reach.
+  if {![llength $candidates]} {
+    dict for {net place} $trunk {
+      lassign $place point time
+      set reach [distance $point $pin]
+      if {$reach <= 2 * $longest_feed * $dbu} {
+        lappend candidates [list [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}] $reach $net]
+      }
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 0]
+  }
+  if {![llength $candidates]} {
+    error "no trunk net within [expr {2 * $longest_feed}] um of SRAM [$ram getName]"
+  }
+  set ram_box [$ram getBBox]
   set x [expr {[lindex $pin 0] - [$ram_box xMin] < [$ram_box xMax] - [lindex $pin 0] ?
     [$ram_box xMin] - 2 * $dbu : [$ram_box xMax] + $dbu}]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x [lindex $pin 1]
   $buffer setPlacementStatus PLACED
-  puts $out [format "%-52s %-28s %6.1f um" [[$iterm getInst] getName] [$feed getName] [expr {$reach / double($dbu)}]]
+
+  # The latest feed first; a feed whose own load makes the SRAM late is
+  # left for the next earlier one.
+  set tried {}
+  set ceiling [tcl::mathfunc::max $aim {*}[lmap candidate $candidates {lindex $candidate 0}]]
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate expected reach feed
+    if {$expected > $ceiling} {
+      continue
+    }
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set clock [arrival_ps $iterm]
+    lappend tried [list $clock $reach $feed]
+    if {$clock <= $aim + 5.0 || [llength $tried] == 6} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    set ceiling [expr {$expected - ($clock - $aim)}]
+  }
+  if {[[$buffer findITerm A] getNet] eq "NULL"} {
+    lassign [lindex [lsort -real -index 0 $tried] 0] clock reach feed
+    [$buffer findITerm A] connect $feed
+  }
+  lappend sram_rows [list $iterm [$ram getName] [$feed getName] [expr {$reach / double($dbu)}] $drivers $aim]
   incr index
+}
+estimate_parasitics -placement
+foreach row $sram_rows {
+  lassign $row iterm name feed reach drivers aim
+  puts $out [format "%-52s %-28s %7.1f %7.1f %7.1f %7.1f" $name $feed $reach $drivers $aim [arrival_ps $iterm]]
 }
 close $out
 global_connect
@@ -236,6 +539,29 @@ set tail [lindex [lsort -integer -index 0 [lmap flop $fab_order {
 }]] 0 1]
 set fab_order [concat [lsearch -all -inline -not -exact $fab_order $tail] $tail]
 scan_relink [list $fab_order] {scan_in[16] scan_out[16]}
+
+# The fab_clk flops sit by the AHB pins on the left edge and scan_out[16]
+# leaves at the bottom, some 400 um away, and no slew repair follows here.
+# The tail's wire gets a buffer every 150 um, or it reached 404 ps of slew
+# against the 320 ps limit.
+set out_buffer [[driver_of $out_net] getInst]
+set tail_point [center $tail]
+set tail_reach [distance $tail_point [center $out_buffer]]
+set tail_buffers [expr {$tail_reach / [ord::microns_to_dbu 150.0]}]
+for {set index 1} {$index <= $tail_buffers} {incr index} {
+  set held [$out_buffer isDoNotTouch]
+  $out_buffer setDoNotTouch 0
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins "[$out_buffer getName]/A"] \
+    -buffer_name scan_tail_buffer -net_name scan_tail_net
+  $out_buffer setDoNotTouch $held
+  set added [[driver_of [input_net $out_buffer]] getInst]
+  set share [expr {double($index) / ($tail_buffers + 1)}]
+  set target [center $out_buffer]
+  clock_move $added [list [expr {round([lindex $target 0] + $share * ([lindex $tail_point 0] - [lindex $target 0]))}] \
+    [expr {round([lindex $target 1] + $share * ([lindex $tail_point 1] - [lindex $target 1]))}]]
+  set out_buffer $added
+}
+puts [format "scan chain 16 tail: %.0f um to its output buffer, %d buffers" [expr {$tail_reach / double($dbu)}] $tail_buffers]
 puts "scan chains by clock leaf: [top_chain_check] top flops"
 
 # CONSTRAINTS ON THE TREE
@@ -253,7 +579,11 @@ foreach region [$block getRegions] {
 }
 repair_timing -setup
 set cells_before_hold [core_cell_count]
+# The inputs' hold is left to the eco stage, on extracted wires.
+input_hold_view -200 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
 repair_hold 5 -max_buffer_percent 40
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set hold_cells [expr {[core_cell_count] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose

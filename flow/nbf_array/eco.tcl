@@ -12,10 +12,18 @@ set eco_top_layer M7
 set eco_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PORT HOLD
-# As on the global routes, the inputs' hold is repaired for 7 ps more than
-# the registers'.
+# The inputs' hold is repaired here alone, on extracted wires, for 7 ps
+# more than the registers', since sign-off asks 10 ps of them at FF. The
+# earlier stages leave the inputs out, so their cells come in this pass,
+# which may add up to 5% of the cells. A hold cell costs about twice at SS
+# what it gives at FF, and the one on frc_ready left its setup at +17.7 ps,
+# so setup is repaired after it to the port paths' 30 ps, by sizing and
+# without taking buffers out. The registers' hold pass after it keeps the
+# shared 2%.
 proc eco_hold_view {} {
   input_hold_view 7 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
+  repair_hold 5 -max_buffer_percent 5
+  repair_timing -setup -setup_margin 32 -skip_buffer_removal
 }
 
 source flow/common/eco.tcl

@@ -388,6 +388,61 @@ puts "port buffers: [llength $port_buffers] kept, $added added"
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density 0.6
+
+# SPINE REPEATERS
+# Timing-driven placement buffers nets as it places and keeps the buffers.
+# On the spine, whose stages keep 137 ps of setup slack or more, that put a
+# repeater every 40 to 57 um of wire. Those buffers are taken out again
+# here, behind each spine register's output (through the inverter of its
+# QN) and behind the tooth write data to the table SRAMs, and repair_design
+# below buffers the nets for slew and load alone.
+proc downstream_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master] || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        lappend found $inst
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set spine_registers {}
+foreach inst [concat {*}[dict values $stage_of]] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend spine_registers $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_table\.g_tooth\[\d\]\.host2_(data|index|req|write)_q} [string map {\\ {}} [$inst getName]]]} {
+    lappend spine_registers $inst
+  }
+}
+set spine_buffers {}
+foreach inst $spine_registers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend spine_buffers {*}[lmap buffer [downstream_buffers [$iterm getNet]] {$buffer getName}]
+    }
+  }
+}
+set spine_buffers [lsort -unique $spine_buffers]
+puts "spine repeaters from placement taken out: [llength $spine_buffers] behind [llength $spine_registers] registers"
+remove_buffers [get_cells $spine_buffers]
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -44,11 +44,12 @@ stage_time global_route $start
 set start [clock seconds]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-# The inputs' hold is repaired for 7 ps more than the registers', since
-# sign-off asks 10 ps of them at FF and extracted wires read up to 4 ps
-# below the router's estimate. The AHB slave's ports and chain 16 run on
-# fab_clk.
-input_hold_view 7 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
+# The inputs' hold is left to the eco stage, which repairs it on extracted
+# wires. Repaired here on the global routes, frc_ready got three hold cells
+# (86 ps at SS) that left it 34 ps of hold at FF and 26.8 ps of setup at SS,
+# against the 30 ps that the port paths are to keep. The AHB slave's ports
+# and chain 16 run on fab_clk.
+input_hold_view -200 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
 repair_timing -setup -setup_margin 35
 repair_hold 5 -max_buffer_percent 40
 read_sdc $sdc_file
