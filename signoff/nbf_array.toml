@@ -69,3 +69,24 @@ reason = "held from before the acknowledge rises until the next request; the sla
 synth = "build/nbf_array/synth/nbf_array.v"
 def = "build/nbf_array/eco/nbf_array.def"
 gds = "build/nbf_array/gds/nbf_array.gds"
+
+# RECOVERY GOALS
+# Release 1.3's targets for power, cells, wire and IR drop at the top, set
+# from its plan (doc/specification.rst, Power and cells of the top) before
+# its first sign-off run. The tiles and SRAMs count as in 1.2, so the power
+# goal leaves the top's own cells 9.8 mW. The IR goal is on the worse rail.
+[[goal]]
+figure = "power_mw"
+max = 125.8
+
+[[goal]]
+figure = "placed_cells"
+max = 41000
+
+[[goal]]
+figure = "wire_length_um"
+max = 1150000
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
