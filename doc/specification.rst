@@ -414,6 +414,104 @@ the die's bumps, taken as a 50 um pitch per rail on M9. SRAM power is not
 characterized; we assume 5 mW for each table SRAM and 4 mW for each buffer
 SRAM, and figures that rest on this are estimates.
 
+Power and cells of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's top draws 126.79 mW at TT on the workload (S26). The tiles
+and SRAMs are 116.0 mW of it, and the top's own 46,654 cells draw 10.8 mW.
+Release 1.3 lays the top out again with the table read-back in its RTL and
+aims to recover power, cells and margin at their causes. The split below
+is S26's per-instance power table, with each cell put to one purpose by
+tracing it through the routed netlist (``make nbf_array-power-breakdown``).
+
+=========================== ====== ===== =======================================
+purpose                     cells  mW    cause, and the change in 1.3
+=========================== ====== ===== =======================================
+clock trunk and root,       258    3.16  the builder's tree to 102 gates and
+ungated                                  579 ungated registers over the whole
+                                         trunk, up to 13 levels to the tiles'
+                                         latency, 89 gates sized up to
+                                         ICGx8DC (6.2 fF of clock pin each);
+                                         attempts below
+tile clock branch           11     0.46  eleven BUFx24 on 104 to 128 um of
+                                         M6 and M7; the branch is derived from
+                                         the layout and the buffers that serve
+                                         only the near pair are made smaller
+SRAM clock buffers          12     0.29  0.22 mW of it is the SRAMs' 25 fF
+                                         clock pins; no change
+clock leaves, gates and     780    0.93  behind the gates, toggling with their
+the fab_clk tree                         enables; no change
+registers                   10,215 3.39  the RTL's pipeline; no change
+spine repeaters             10,256 0.79  placement buffers nets as it places
+                                         and keeps the buffers, one every 40
+                                         to 57 um on stages with 137 ps of
+                                         slack or more; the flow takes them
+                                         out and buffers the spine again for
+                                         slew and load alone
+hold cells on input ports   1,186  0.32  repaired on placement and global-route
+                                         estimates, with 7 ps more than the
+                                         registers; the inputs are repaired
+                                         once, on extracted wires
+hold cells into SRAM inputs 1,356  0.03  the SRAM's 50 ps hold at FF, its clock
+                                         13 ps after its drivers' (median);
+                                         the SRAM clock is tapped 35 ps ahead
+                                         at SS
+other hold cells            928    0.01  registers and scan links; no change
+read-back net buffers       2,788  0.28  the ECO's nets on a placement that did
+                                         not plan for them; the read-back is
+                                         placed with the rest
+port buffers, other repair  6,352  0.81  buffers at the ports and on the
+buffers                                  import and unload paths; no change
+synthesis logic and the     12,512 0.34  the RTL; no change
+rest
+=========================== ====== ===== =======================================
+
+The clock buffers (trunk, root, tile branch, SRAM buffers and leaves)
+draw 4.56 mW: 2.21 mW inside the buffers, 0.95 mW in the wire they drive
+and 1.39 mW in the pins on it. The trunk alone is 3.13 mW, 2.54 mW of it
+at depths 9 to 13 from the pin, where the tree meets the gates and the
+ungated registers, and 60 trunk buffers drive one load each (0.46 mW).
+Release 1.1 tried SLVT, LVT and mixed buffer lists and a shared delay at
+the root (``runs/r11_clock_trees.rst``). Release 1.3 tries two other
+causes at the tree stage before it keeps any change: the padding to the
+tiles' latency, by a register tree built without the tiles and one delay
+line at its root, and the gates' clock pins, by holding the gates small
+while the tree is built. Both are recorded in ``runs/r15_recovery.rst``
+with what they gave; the tree that is kept is 1.1's, behind the derived
+tile branch. Note that 0.22 mW of the SRAM buffers' row is the SRAMs' own
+clock pins, which no change to the tree removes.
+
+The targets of release 1.3, with 1.2's figures beside them:
+
+===================================== ============== ====================
+figure                                1.2 (run)      1.3 target
+===================================== ============== ====================
+top power at TT on the workload       126.79 mW      at most 125.8 mW
+                                      (S26)
+top's own cells at TT                 10.8 mW (S26)  at most 9.8 mW
+top clock buffers at TT               4.56 mW (S26)  at most 3.5 mW
+spine repeaters (census)              14,685 (S26);  at most 8,000
+                                      11,478 in 1.1
+top placed cells                      46,654 (S26)   at most 41,000
+top wire length                       1.289M um      at most 1.15M um
+                                      (S26)
+worst port setup at SS                +27.2 ps (S26) at least +30 ps
+top static IR drop on VSS             2.27% (S26)    at most 2.0%
+===================================== ============== ====================
+
+Every other figure stays as in 1.2: setup and hold met in both modes at
+SS and FF, flat timing met, skew across both levels within the block's
+70 ps, SLVT at most 25%, the fixed latencies, throughput and coverage, the
+scan chains, channels and outline. The sign-off configuration of the top
+holds the power, cell, wire and IR targets as goals. The clock buffers and
+the spine repeaters are measured by our own scripts (``make
+nbf_array-clock-report``, ``make nbf_array-census``), and the port setup
+by the sign-off timing report. The census counts as a spine repeater
+every buffer that layout added on a net to or from a spine register, a
+tile pin or an SRAM pin, so its 14,685 in S26 hold the 10,256 of the
+spine routes above and the buffers on the SRAMs' write data and read-back
+nets, the tiles' configuration inputs and their scan links.
+
 Clocks
 ~~~~~~
 
@@ -462,20 +560,48 @@ setting the latency. The corner faces the router, so the router's layout
 brings ``core_clk`` to the pin on M4 and clocks its own port registers from
 there (``integration.rst``).
 
-The tiles are the main sinks and get a branch of their own: a root buffer
-at the pin, repeaters on the free channels of the trunk, and drivers in
-each tooth's channel next to the tile pins, four buffers from the pin to
-every tile pin, and 104 to 128 um of wire between two of them, routed on
-M6 and M7. The branch's cells are fixed before the register tree is built. The tree
+The tiles are the main sinks and get a branch of their own, four buffers
+from the pin to every tile pin, routed on M6 and M7. The flow derives it
+from the layout. The tiles pair up by their clock pins, which face each
+other across a channel, and each pair's midpoint is reached along an
+L-shaped route that leaves the pin along its row, turns along a column
+(that of the SRAMs beside the left tiles, or the pin's own, 3 um off the
+tiles' edge, for the tiles to its right) and ends in the pair's channel. A
+buffer stands at the pin and at each third of the route, about 115 um
+apart on the long routes. Buffers of two routes that fall within 40 um of
+each other are shared, and one that falls on a block slides along its
+route to a free place. The pair nearest the pin, in tooth R1, has the
+shortest route (184 um against 344 to 349 um) and sees the clock about
+30 ps before the others.
+
+The branch's cells are fixed before the register tree is built. The tree
 builder then makes the trees of the top's registers and gates, balanced to
 the tiles' registers behind the branch, whose delay it takes from the
-tiles' timing views. It balances to the earliest tile, so the spread at the
-tile pins is held by speeding up the far paths rather than by padding the
-near ones. The register trees pad with small LVT buffers, which cost less
-power than SLVT ones, and use SLVT for their long nets. Every SRAM clock pin gets a buffer beside it after the tree is
-built, fed two levels above an ungated leaf, so that the SRAMs see the
-clock before the registers. ``fab_clk`` enters on the left edge next to the
-AHB slave.
+tiles' timing views. It balances to the earliest tile, so a later near
+pair makes every register later; the spread at the tile pins is held by
+the far paths' speed rather than by padding the near ones. The register
+trees pad with small LVT buffers, which cost less power than SLVT ones,
+and use SLVT for their long nets. The builder's largest buffers at the
+root, which stood by the notch's inner corner where the rows and the
+supply grid end, are spread over the rows below and to the left of the
+pin.
+
+Every SRAM clock pin gets a buffer beside it after the tree is built. The
+SRAM holds its inputs 50 ps after its clock at every corner, against a few
+picoseconds for a register, so its clock is tapped from the ungated trunk
+where it arrives about 35 ps at SS (15 to 20 ps at FF) before the mean
+clock of the registers in the fan-in of its inputs. Each feed is the
+latest trunk net within 120 um (240 um where none is near) that meets that
+aim, checked by timing the tapped buffer, which must land within 10 ps
+before the aim and 5 ps after it. The earlier clock also gives the SRAM's
+outputs that much more of the cycle; the SRAM inputs' setup at SS pays for
+it, and their drivers stand beside the SRAMs. The SRAM's 218 ps from clock
+to output and its 50 ps of setup and hold come from a view at 0.7 V and
+25 C only, with no corners, so every figure that rests on them is an
+estimate; its cell delays get twice the usual derate (10%). The SRAM clock
+pins are macro pins, so they count neither in the skew across both levels
+nor in the port budgets, which are measured at registers.
+``fab_clk`` enters on the left edge next to the AHB slave.
 
 Scan chains are linked again by clock leaf once the trees are built, so
 that a link from ``QN`` to ``SI`` runs between registers of one leaf where

@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 # pin and one at each third of an L-shaped route that leaves the pin along
 # its row, turns along a column and ends along the pair's channel. The
 # tiles left of the pin take the column of the SRAMs beside them, those to
-# its right the pin's own. Buffers of two routes that fall within 40 um of
+# its right the pin's own. Buffers of two routes that fall within 60 um of
 # each other are shared, and one that falls on a block slides along its
 # route to the nearest free place. Between two buffers lie 104 to 128 um
 # of wire; a fifth buffer on each path cost more in its own delay than it
@@ -196,6 +196,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Column of the right tiles: the pin's, kept 3 um off their edge so that
+# its buffers stand in the channel beside them.
+set right_edge ""
+foreach tile $tiles {
+  if {[lindex [tile_pin $tile] 0] >= [lindex $pin_point 0]} {
+    set edge [[$tile getBBox] xMin]
+    set right_edge [expr {$right_edge eq "" ? $edge : min($right_edge, $edge)}]
+  }
+}
+set right_column [expr {min([lindex $pin_point 0], $right_edge - round(3 * $dbu))}]
+
 set root [clock_buffer clkbuf_tile_root BUFx24_ASAP7_75t_SL $clock_net $pin_point]
 set branch [dict create root $root]
 set nodes {}
@@ -205,7 +216,7 @@ foreach pair $pairs {
   set ends [lmap tile $pair {tile_pin $tile}]
   set end [list [expr {[tcl::mathop::+ {*}[lmap p $ends {lindex $p 0}]] / [llength $ends]}] \
     [expr {[tcl::mathop::+ {*}[lmap p $ends {lindex $p 1}]] / [llength $ends]}]]
-  set column [expr {[lindex $end 0] < [lindex $pin_point 0] ? [lindex $left_column 1] : [lindex $pin_point 0]}]
+  set column [expr {[lindex $end 0] < [lindex $pin_point 0] ? [lindex $left_column 1] : $right_column}]
   set route [list $pin_point [list $column [lindex $pin_point 1]] [list $column [lindex $end 1]] $end]
   set length [route_length $route]
   set parent $root
@@ -214,7 +225,7 @@ foreach pair $pairs {
     set shared ""
     foreach node $nodes {
       lassign $node node_stage node_point node_inst
-      if {$node_stage == $stage && [distance $node_point $point] < [ord::microns_to_dbu 40.0]} {
+      if {$node_stage == $stage && [distance $node_point $point] < [ord::microns_to_dbu 60.0]} {
         set shared $node_inst
       }
     }
@@ -239,60 +250,6 @@ dict for {name inst} $branch {
   set_net_routing -layers M6-M7 [get_nets [[clock_output $inst] getName]]
 }
 
-# The tiles of the short routes see the clock first. The buffers that
-# serve only them are made smaller, one size at a time, until every tile
-# pin is within 8 ps of the latest at SS, which also saves their power.
-set smaller {
-  BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-  BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-}
-proc tile_arrivals {} {
-  estimate_parasitics -placement
-  set times {}
-  foreach tile $::tiles {
-    dict set times [$tile getName] [get_property [get_pins "[$tile getName]/core_clk"] arrival_max_rise]
-  }
-  return $times
-}
-set_propagated_clock [get_clocks core_clk]
-set arrivals_before [tile_arrivals]
-for {set round 0} {$round < 8} {incr round} {
-  set times [tile_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $times]]
-  set changed 0
-  foreach pair $pairs {
-    set earliest [tcl::mathfunc::min {*}[lmap tile $pair {dict get $times [$tile getName]}]]
-    if {$earliest >= $latest - 8.0} {
-      continue
-    }
-    set buffer [[driver_of [[[lindex $pair 0] findITerm core_clk] getNet]] getInst]
-    while {$buffer ne $root} {
-      set master [[$buffer getMaster] getName]
-      if {[dict exists $smaller $master]} {
-        $buffer swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
-        set changed 1
-      }
-      set parent [[driver_of [input_net $buffer]] getInst]
-      if {[llength [clock_sinks [clock_output $parent]]] > 1} {
-        break
-      }
-      set buffer $parent
-    }
-  }
-  if {!$changed} {
-    break
-  }
-}
-set times [tile_arrivals]
-set out [open $stage_dir/tile_branch.txt a]
-foreach tile $tiles {
-  puts $out [format "%-20s %6.1f ps at SS before balancing, %6.1f ps after" [$tile getName] \
-    [dict get $arrivals_before [$tile getName]] [dict get $times [$tile getName]]]
-}
-close $out
-
 dict for {name inst} $branch {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[clock_output $inst] getName]]
@@ -316,34 +273,19 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 set branch_input [[[dict get $branch root] findITerm A] getNet]
 puts "tile branch fed from [$branch_input getName]"
 
-# ROOT BUFFERS
-# The largest clock buffers sat at the pin, by the notch's inner corner,
-# where the rows and the supply grid end, and drew the top's worst VSS drop
-# (2.27% of VDD in 1.2). Those within 15 um of the pin that drive no
-# register or gate are spread over the rows below and to its left, 6 um
-# and two rows apart.
-set near_pin {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [distance [center $inst] $pin_point] >= [ord::microns_to_dbu 15.0]} {
+# ROOT BUFFER
+# The builder's root sat at the pin beside the tile branch's root, by the
+# notch's inner corner, where the bumps on the notch are missing, and the
+# two drew the top's worst VSS drop (2.27% of VDD in 1.2). The builder's
+# root is moved 20 um along the row toward the trunk, where its tree
+# goes.
+foreach sink [clock_sinks $clock_net] {
+  if {[string match clkbuf_tile_* [$sink getName]]} {
     continue
   }
-  set drives_sinks 0
-  foreach load [clock_sinks [clock_output $inst]] {
-    if {[register_cell $load] || [string match ICG* [[$load getMaster] getName]]} {
-      set drives_sinks 1
-    }
-  }
-  if {!$drives_sinks} {
-    lappend near_pin $inst
-  }
+  clock_move $sink [list [expr {[lindex $pin_point 0] - round(20 * $dbu)}] [expr {[lindex $pin_point 1] - round(1.08 * $dbu)}]]
+  puts "root buffer [$sink getName] moved 20 um from the pin"
 }
-set step 0
-foreach inst $near_pin {
-  incr step
-  clock_move $inst [list [expr {[lindex $pin_point 0] - round((4 + 6 * $step) * $dbu)}] \
-    [expr {[lindex $pin_point 1] - round(0.54 * $step * $dbu)}]]
-}
-puts "root buffers spread from the pin: [join [lmap inst $near_pin {$inst getName}]]"
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
 # SRAM CLOCKS
@@ -399,9 +341,9 @@ proc input_registers {ram} {
 
 # Ungated trunk nets, with their driver's place and the arrival at its
 # output. The tile branch and the leaves at registers are left out, since
-# a far load on a leaf slowed the SRAM and every register on it. The feed
-# is the latest of those that reach the SRAM in time, at 0.3 ps/um of
-# wire and 120 um at most.
+# a far load on a leaf slowed the SRAM and every register on it. A feed's
+# arrival at the SRAM is first estimated at 20 ps for the buffer and
+# 0.3 ps/um of wire, within 120 um, or 240 um where none is that near.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set trunk {}
@@ -450,24 +392,18 @@ foreach iterm $ram_clocks {
   set aim [expr {$drivers - $sram_lead}]
   set pin [center $iterm]
   set candidates {}
-  dict for {net place} $trunk {
-    lassign $place point time
-    set reach [distance $point $pin]
-    set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
-    if {$expected <= $aim && $reach <= $longest_feed * $dbu} {
-      lappend candidates [list $expected $reach $net]
-    }
-  }
-  # Failing that, the earliest net within twice the reach.
-  if {![llength $candidates]} {
+  foreach reach_limit [list $longest_feed [expr {2 * $longest_feed}]] {
     dict for {net place} $trunk {
       lassign $place point time
       set reach [distance $point $pin]
-      if {$reach <= 2 * $longest_feed * $dbu} {
-        lappend candidates [list [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}] $reach $net]
+      if {$reach <= $reach_limit * $dbu} {
+        set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
+        lappend candidates [list [expr {abs($expected - $aim)}] $reach $net]
       }
     }
-    set candidates [lrange [lsort -real -index 0 $candidates] 0 0]
+    if {[llength $candidates]} {
+      break
+    }
   }
   if {![llength $candidates]} {
     error "no trunk net within [expr {2 * $longest_feed}] um of SRAM [$ram getName]"
@@ -483,28 +419,29 @@ foreach iterm $ram_clocks {
   $buffer setLocation $x [lindex $pin 1]
   $buffer setPlacementStatus PLACED
 
-  # The latest feed first; a feed whose own load makes the SRAM late is
-  # left for the next earlier one.
+  # The feeds nearest the aim by estimate are timed with the buffer on
+  # them, and the search ends within 10 ps before the aim and 5 ps after
+  # it. Failing that, the feed nearest the aim stays, and one more than
+  # 30 ps off stops the stage, since an early clock takes from the inputs'
+  # setup and a late one needs hold cells.
   set tried {}
-  set ceiling [tcl::mathfunc::max $aim {*}[lmap candidate $candidates {lindex $candidate 0}]]
-  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign $candidate expected reach feed
-    if {$expected > $ceiling} {
-      continue
-    }
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
+    lassign $candidate estimate reach feed
     [$buffer findITerm A] connect $feed
     estimate_parasitics -placement
     set clock [arrival_ps $iterm]
-    lappend tried [list $clock $reach $feed]
-    if {$clock <= $aim + 5.0 || [llength $tried] == 6} {
+    lappend tried [list [expr {abs($clock - $aim)}] $reach $feed $clock]
+    if {$clock >= $aim - 10.0 && $clock <= $aim + 5.0} {
       break
     }
     [$buffer findITerm A] disconnect
-    set ceiling [expr {$expected - ($clock - $aim)}]
   }
   if {[[$buffer findITerm A] getNet] eq "NULL"} {
-    lassign [lindex [lsort -real -index 0 $tried] 0] clock reach feed
+    lassign [lindex [lsort -real -index 0 $tried] 0] miss reach feed clock
     [$buffer findITerm A] connect $feed
+  }
+  if {abs($clock - $aim) > 30.0} {
+    error "SRAM [$ram getName]: clock at [format %.1f $clock] ps against an aim of [format %.1f $aim] ps"
   }
   lappend sram_rows [list $iterm [$ram getName] [$feed getName] [expr {$reach / double($dbu)}] $drivers $aim]
   incr index

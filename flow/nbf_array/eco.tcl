@@ -18,11 +18,13 @@ set eco_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 # which may add up to 5% of the cells. A hold cell costs about twice at SS
 # what it gives at FF, and the one on frc_ready left its setup at +17.7 ps,
 # so setup is repaired after it to the port paths' 30 ps, by sizing and
-# without taking buffers out. The registers' hold pass after it keeps the
-# shared 2%.
+# without taking buffers out. The registers' hold pass after it runs on
+# the plain constraints and keeps the shared 2%.
 proc eco_hold_view {} {
+  global eco_sdc
   input_hold_view 7 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
   repair_hold 5 -max_buffer_percent 5
+  read_sdc $eco_sdc
   repair_timing -setup -setup_margin 32 -skip_buffer_removal
 }
 
