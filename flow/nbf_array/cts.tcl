@@ -273,19 +273,6 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 set branch_input [[[dict get $branch root] findITerm A] getNet]
 puts "tile branch fed from [$branch_input getName]"
 
-# ROOT BUFFER
-# The builder's root sat at the pin beside the tile branch's root, by the
-# notch's inner corner, where the bumps on the notch are missing, and the
-# two drew the top's worst VSS drop (2.27% of VDD in 1.2). The builder's
-# root is moved 20 um along the row toward the trunk, where its tree
-# goes.
-foreach sink [clock_sinks $clock_net] {
-  if {[string match clkbuf_tile_* [$sink getName]]} {
-    continue
-  }
-  clock_move $sink [list [expr {[lindex $pin_point 0] - round(20 * $dbu)}] [expr {[lindex $pin_point 1] - round(1.08 * $dbu)}]]
-  puts "root buffer [$sink getName] moved 20 um from the pin"
-}
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
 # SRAM CLOCKS
