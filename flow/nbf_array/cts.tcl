@@ -273,6 +273,18 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 set branch_input [[[dict get $branch root] findITerm A] getNet]
 puts "tile branch fed from [$branch_input getName]"
 
+# ROOT BUFFER
+# The builder's root and the tile branch's root stood side by side on one
+# row at the notch's inner corner, where the bumps on the notch are
+# missing, and drew the top's worst VSS drop (2.27% of VDD in 1.2), 4 mV of
+# it along their shared rail. The builder's root moves four rows down and
+# 3 um left, onto rails of its own; moved 20 um, it made every tile pin
+# 14 ps later.
+foreach sink [clock_sinks $clock_net] {
+  if {![string match clkbuf_tile_* [$sink getName]]} {
+    clock_move $sink [list [expr {[lindex $pin_point 0] - round(3 * $dbu)}] [expr {[lindex $pin_point 1] - round(1.08 * $dbu)}]]
+  }
+}
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
 # SRAM CLOCKS
