@@ -348,3 +348,131 @@ cuts a ``TABLE_SEL`` write, the decode of 0x010 to 0x0FFC, the ERROR rules,
 the reset value seen by 1.1 software, a table write with any select, and
 bits [31:3]. The reviewer's estimate of the read path gave +130 ps at SS
 with the register by the slave and +192 ps with it in the trunk.
+
+Review of the top's layout changes of release 1.3
+-------------------------------------------------
+
+Release 1.3 lays the top out again with the read-back in its RTL and
+changes its clocking: the tile branch is derived from the layout, each
+SRAM's clock is tapped by timed arrival ahead of its drivers, the
+builder's root moves off the notch corner, and the inputs' hold is
+repaired once, on extracted wires. The changed specification
+(``specification.rst``, Power and cells of the top and Clocks) was
+reviewed against the requirements alone, with the first layout that these
+scripts made (R16 in ``runs/r15_recovery.rst``) to check claims against.
+The reviewer worked a table read while the tiles read theirs, the read
+path from the farthest table SRAM, each reset alone with ``TABLE_SEL``
+set, the SRAM inputs' hold at FF and setup at SS, scan shift through the
+changed trees, the skew across both levels and the power table. The
+faults it showed, and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The top's registers came at 411 ps (mean at SS, midway between
+       early and late) against the 380 ps target, and their own spread
+       was 74 ps. The buffers that served only the near tile pair had
+       been made smaller to narrow the tile pins' spread, and the builder,
+       which balances to the earliest tile, made every register later.
+     - The near pair's buffers keep their size and share the far pair's
+       first buffer again, as in 1.1 (buffers within 60 um shared); the
+       builder's root stays by the pin (moved 20 um, it made every tile
+       pin 14 ps later).
+     - Flat timing and the clock report on R17, sign-off S32 (``clocks``)
+   * - L2
+     - medium
+     - The SRAM tap accepted any feed that was not late, and two SRAMs
+       got their clock 61 and 69 ps before their drivers, twice the
+       planned lead, which took the inputs' setup down to +40.5 ps at the
+       tree stage.
+     - A feed is accepted only within 10 ps before and 5 ps after the
+       aim; otherwise the feed nearest the aim stays, and a miss over
+       30 ps stops the stage. ``sram_clocks.txt`` gives aim and result.
+     - The tree stage's ``sram_clocks.txt``; sign-off setup at SS
+   * - L3
+     - medium
+     - Where no feed was within 120 um, the fallback took the earliest
+       trunk net within 240 um, which for the home SRAM would have put
+       its clock 317 ps ahead and failed its inputs' setup by about
+       180 ps.
+     - The fallback keeps the same aim with the longer reach, and stops
+       the stage when nothing meets it.
+     - Not met in R17 (every SRAM found a feed within 120 um)
+   * - L4
+     - medium
+     - The setup repair after the inputs' hold cells ran under the
+       inputs' hold view, and the registers' hold pass after it added 63
+       more buffers with no setup margin: ``frc_ready`` ended at +17.7 ps
+       against +30.
+     - The plain constraints are read again before that setup repair, so
+       the registers' pass sees the inputs at their own margin.
+     - R17's last stage: worst setup +40.5 ps at SS; sign-off S32
+   * - L5
+     - medium
+     - The plan credited a register tree without the tiles and small
+       clock gates, which the scripts did not contain, and the remaining
+       changes cannot reach 3.5 mW (0.22 mW of it is the SRAMs' own clock
+       pins).
+     - The plan calls both tries and points to their figures; neither
+       was kept.
+     - ``runs/r15_recovery.rst`` (tries)
+   * - L6
+     - low
+     - The right-hand column ran 0.24 um from the tiles' edge, so the
+       whole column counted as blocked, the near pair's first buffer slid
+       25 um and a segment of 146 um resulted, against the 104 to 128 um
+       stated.
+     - The column keeps 3 um off the tiles' edge, and the specification
+       gives about 115 um.
+     - The tree stage's ``tile_branch.txt``
+   * - L7
+     - low
+     - The spreading of the root moved the tile branch's root after the
+       branch was timed.
+     - Only the builder's root moves, four rows and 3 um.
+     - The tree stage's log
+   * - L8
+     - medium
+     - The cells stayed above 41,000, and repairing the inputs' hold
+       once, on extracted wires, inserted more cells (1,425) than 1.2's
+       1,186.
+     - None yet. The inputs' hold is set by the port window that on-chip
+       variation opens at FF, and stays listed with its figure.
+     - ``signoff/pending``; sign-off S32 (``goals``)
+   * - L9
+     - low
+     - The SRAM's 218 ps and 50 ps were used as if characterized, and the
+       specification did not state its derate.
+     - The clocking section marks them as estimates from a typical-only
+       view and states the 10% derate on its cell delays.
+     - --
+   * - L10
+     - low
+     - The plan's two spine counts (10,256 by route, 14,685 by census)
+       disagreed without a reason.
+     - The plan says what the census counts besides the spine routes.
+     - --
+   * - L11
+     - low
+     - Whether SRAM clock pins count in the skew across both levels or in
+       the port budgets was not said.
+     - The specification states that they count in neither, since both
+       are measured at registers.
+     - ``scripts/flat_timing.tcl`` (registers only)
+
+Worked without a fault: a host table read while the tiles read theirs
+(refused unless ``CTRL.enable`` is 0 and the array idle, so no SRAM is
+shared), the read path from the farthest table SRAM (about +170 ps at SS
+by the reviewer's budget; no read-back path among the last stage's 28
+worst), each reset alone with ``TABLE_SEL`` set and the first access after
+it (the RTL is 1.2's, so T1 and T5 hold), the SRAM outputs into their
+capturing registers, and scan shift (no chain crosses a clock, chain 16
+keeps to fab_clk, and its tail buffers come before the hold repair).

@@ -115,6 +115,21 @@ S28 3be2817    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8
 S29 3be2817    eco1 top  sign-off +27.2   0       +9.1 FF   --         0       -- (4,756 cells
                (release,                                                       added)
                PASS)
+R15 9f584be    nbf_array eco      +26.5   0       +8.0 FF   0          0       -- (1.1's scripts on
+                                                                               the folded RTL;
+                                                                               stopped on one
+                                                                               slew miss)
+S30 9f584be    nbf_array sign-off --      --      --        --         --      -- (power 126.60 mW
+               (power,                                                         with the tiles
+               ir)                                                             added)
+R16 (tree)     nbf_array cts to   --      --      --        --         --      -- (clock, spine,
+                         eco                                                   SRAM clock and
+                                                                               port tries)
+S31 (tree)     nbf_array sign-off --      --      --        --         --      -- (power of one
+               (power)                                                         try: 127.53 mW)
+R17 563f221    nbf_array eco      +40.5   0       +10.7 FF  0          0       -- (41,476 cells)
+S32 563f221    nbf_array sign-off --      --      --        --         --      -- (in the record)
+               (whole)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -156,6 +171,12 @@ Records
   each step's time and peak memory, the local CI run C1, the tile's
   release run S27, stopped before its end, and the release runs S28 (tile)
   and S29 (ECO top).
+
+* ``r15_recovery.rst``: release 1.3's top laid out again with the
+  read-back in its RTL: the baseline R15 with 1.1's scripts and its
+  partial sign-off run S30, the tries R16 at the clock tree, the spine,
+  the SRAM clocks and the port paths, with S31, and R17 with its
+  sign-off run S32 and our own checks.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of

@@ -1,0 +1,124 @@
+R15 to R17: the top laid out again, and its power and cells recovered
+=====================================================================
+
+Release 1.3 folds the table read-back of release 1.2 into the RTL (commit
+``9f584be``: ``rtl/top`` and the bench are 1.2's patched files to the
+byte) and lays the top out again. The tile does not change. The plan,
+with S26's power by purpose and the targets, is in
+``doc/specification.rst`` (Power and cells of the top).
+
+Baseline (R15)
+--------------
+
+R15 is the folded RTL laid out with 1.1's scripts unchanged, at
+``9f584be``. Its last stage stopped on one slew miss that the old scripts
+never met: the fab_clk scan chain's tail flop sits by the AHB pins on the
+left edge, 405 um from the ``scan_out[16]`` buffer on the bottom edge,
+and nothing repairs that wire after the chains are linked again.
+
+::
+
+  output20265/A                         320.00  403.70  -83.70 (VIOLATED)
+  Error: eco.tcl, 21 limit violations at the last stage
+
+The stage writes its database before that check, and the figures below
+come from it. S30 is a partial sign-off run (``--only power,ir``) on R15.
+It found no tile run in the build folder and counted the tiles at 0 mW,
+so its IR drop (1.52%) does not stand; its power, with the tiles' 8 x
+6.999 mW added, does.
+
+============================== ============ ============ ==================
+figure                         1.2 (S26)    R15, S30     source
+============================== ============ ============ ==================
+top power at TT, workload      126.79 mW    126.60 mW    sign-off power
+top's own cells                10.79 mW     10.58 mW     table
+clock buffers                  4.56 mW      4.56 mW      table, ``clkbuf*``
+placed cells                   46,654       43,947       table
+spine repeaters (census)       14,685       11,993       ``make census``
+hold cells on SRAM pins        1,356        1,618        census
+setup at SS, hold at FF        +27.2, +9.1  +26.5, +8.0  last stage, router
+============================== ============ ============ ==================
+
+Laid out with the rest, the read-back costs far fewer cells than the ECO's
+4,756: R15 has 2,707 cells fewer than S26 and about 1,070 more than the
+1.1 top (S25, 42,881).
+
+Tries (R16)
+-----------
+
+Each try changed one stage on R15's databases in a working tree, and was
+judged at that stage. Clock tries were judged by the clock report at the
+tree stage (``make nbf_array-clock-report`` with ``POWER=1``: the TT power
+of root and trunk, which toggle every cycle, on placement estimates; the
+mean register arrival at SS without OCV).
+
+Clock. The builder balances the top's registers to the earliest tile and
+pads them in the trunk to get there.
+
+=================================================== ======= ====== ==========
+try                                                 regs ps tree   root and
+                                                            cells  trunk mW
+=================================================== ======= ====== ==========
+R15, 1.1's tree                                     383.5   856    4.01
+register tree built without the tiles, then one     383.7   1,070  4.40
+delay line of three BUFx4 at its root (310.0 ps
+before the line)
+the same with ``-max_skew 50``                      383.7   1,070  4.40
+gates held at the RTL's ICGx1 while the tree is     390.6   1,065  3.47
+built (leaves behind them: 6.12 against 4.05 mW at
+the estimate's activity)
+gates held at ICGx4                                 428.3   865    3.64
+=================================================== ======= ====== ==========
+
+Without the tiles to balance to, the builder makes a shallow, wide tree
+(path depth 8 to 9 against 5 to 13, 1,049 buffers against 837), and the
+delay line then brings it to the tiles; the width costs more than the
+padding it saves. Holding the gates small takes their 6.2 fF clock pins
+off the trunk (0.55 mW) but the gated branches slow down and every
+register follows, which the tiles' window and the 380 ps target do not
+allow. Neither was kept.
+
+The tile branch is now derived from the tiles' pins and the SRAM columns
+(``flow/nbf_array/cts.tcl``). Made smaller, the buffers that serve only
+the near pair of tooth R1 moved its pins from 36 to 32.5 ps before the
+others, and every register followed them later; the shared first buffer
+of 1.1's tree, which the derivation now reproduces (buffers within 60 um
+shared), is kept instead.
+
+Spine repeaters. The timing-driven placement buffers nets as it places and
+keeps the buffers (``repair_design delta area: 1398.397 um^2 (+59.07%)``).
+
+=================================================== ============ ==========
+try                                                 spine (own   placed
+                                                    count)       stage
+=================================================== ============ ==========
+R15                                                 11,200       42,374
+spine nets held from placement's buffering          10,664       40,645
+(dont_touch): the placement buffers them anyway
+spine nets routed on M6 and M7 (set_net_routing):   11,946 at    42,246
+estimates take no notice                            placement
+placement's spine buffers taken out, spine          9,464        38,278
+buffered again by repair_design (kept)
+the same with ``-max_wire_length`` 300 or 800 um    8,036 added  38,589
+                                                    by the
+                                                    repair
+                                                    against
+                                                    5,446
+=================================================== ============ ==========
+
+The spine's own count traces each repeater to the spine stage registers
+at both ends; the census counts more (every net at a tile or SRAM pin).
+Taken out and put back by the repair, broadcast stage 3 still has 822
+repeaters on 63.9 mm of wire: its 128 nets each run from the trunk to the
+three teeth.
+
+SRAM hold cells. The SRAM holds its inputs 50 ps at every corner, and in
+R15 its clock came 13 ps (median) after its drivers' at FF. Each SRAM's
+clock is now tapped where it arrives about 35 ps at SS before its
+drivers: the hold cells on SRAM pins fell from 1,504 to 678 at the last
+stage (census).
+
+Port setup. With the inputs' hold repaired only at the last stage, on
+extracted wires, ``frc_ready`` got one HB2 (40.7 ps at SS) and kept
++17.7 ps of setup; a setup repair after it, on the plain constraints,
+brought it to +27.0 ps.
