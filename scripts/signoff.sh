@@ -43,7 +43,9 @@ beside array-read-path $OWN_CHECK_MB make nbf_array-read-path
 beside flat-timing $FLAT_TIMING_MB make nbf_array-flat-timing
 join_steps
 
-# The clock report reads the top's power table from its sign-off run.
+# The clock report and the power breakdown read the top's power table from
+# its sign-off run.
 step array-clock-report make nbf_array-clock-report
+step array-power-breakdown make nbf_array-power-breakdown
 
 summary
