@@ -9,6 +9,25 @@ and the node router of each copy sits in its notch. A copy runs on
 netlist, SPEF, the plain SDC of each mode, the tile's views and the sign-off
 configurations).
 
+Release 1.3
+-----------
+
+Release 1.3 lays the top out again with the table read-back in its RTL
+(the RTL and the registers of 1.2, unchanged) and recovers power, cells
+and margin (``runs/r15_recovery.rst``). The tile hard macro is 1.2's.
+Integration must take again the top's views:
+
+* the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
+* the plain SDC of both modes, whose port delays name another reference
+  register for the mean clock arrival, since the tree is new.
+
+What stays: the pins, their order and layers, the outline and the
+``core_clk`` pin at the notch's inner corner (the top's abstract LEF is
+the same bytes as 1.2's and 1.1's, ``make nbf_array-abstract`` on R17),
+every view of the tile, and the host's registers (``interface.rst``),
+``TABLE_SEL`` included. ``make handoff`` builds the views from the routed
+top of main.
+
 Release 1.2
 -----------
 
