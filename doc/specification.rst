@@ -454,9 +454,12 @@ hold cells on input ports   1,186  0.32  repaired on placement and global-route
                                          once, on extracted wires
 hold cells into SRAM inputs 1,356  0.03  the SRAM's 50 ps hold at FF, its clock
                                          13 ps after its drivers' (median);
-                                         the SRAM clock is tapped 35 ps ahead
+                                         the SRAM clock is tapped 55 ps ahead
                                          at SS
-other hold cells            928    0.01  registers and scan links; no change
+other hold cells            928    0.01  registers and scan links; the top
+                                         repairs hold with HB2 to HB4, since
+                                         stacks of the weakest, HB1, made
+                                         most of its hold cells
 read-back net buffers       2,788  0.28  the ECO's nets on a placement that did
                                          not plan for them; the read-back is
                                          placed with the rest
@@ -586,16 +589,21 @@ root, which stood by the notch's inner corner where the rows and the
 supply grid end, are spread over the rows below and to the left of the
 pin.
 
-Every SRAM clock pin gets a buffer beside it after the tree is built. The
-SRAM holds its inputs 50 ps after its clock at every corner, against a few
-picoseconds for a register, so its clock is tapped from the ungated trunk
-where it arrives about 35 ps at SS (15 to 20 ps at FF) before the mean
-clock of the registers in the fan-in of its inputs. Each feed is the
-latest trunk net within 120 um (240 um where none is near) that meets that
-aim, checked by timing the tapped buffer, which must land within 10 ps
-before the aim and 5 ps after it. The earlier clock also gives the SRAM's
-outputs that much more of the cycle; the SRAM inputs' setup at SS pays for
-it, and their drivers stand beside the SRAMs. The SRAM's 218 ps from clock
+Every SRAM clock pin gets a buffer of its own after the tree is built.
+The SRAM holds its inputs 50 ps after its clock at every corner, against a
+few picoseconds for a register, so its clock is tapped from the ungated
+trunk where it is aimed to arrive 55 ps at SS before the mean clock of the
+registers in the fan-in of its inputs. Each feed is the trunk net within
+120 um (240 um where none is near) that meets that aim, checked by timing
+the tapped buffer, which should land within 10 ps before the aim and 5 ps
+after it; where none of the ten nearest by estimate does, the nearest in
+time stays, and one more than 30 ps off stops the stage. The buffer
+stands at the feed's driver, so that its wire to the SRAM loads the buffer
+and not the trunk net, which serves registers too. The earlier clock also
+gives the SRAM's outputs that much more of the cycle. The SRAM inputs'
+setup at SS pays for it, and their drivers stand beside the SRAMs. An aim
+of 35 ps left 1,060 hold cells on the SRAM inputs, and 65 ps brought about
+1,600 more repeaters onto the spine (``runs/r15_recovery.rst``). The SRAM's 218 ps from clock
 to output and its 50 ps of setup and hold come from a view at 0.7 V and
 25 C only, with no corners, so every figure that rests on them is an
 estimate; its cell delays get twice the usual derate (10%). The SRAM clock

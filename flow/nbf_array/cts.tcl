@@ -2,6 +2,12 @@ source flow/common/session.tcl
 source scripts/scan_stitch.tcl
 source scripts/scan_top.tcl
 
+# HOLD CELLS
+# The top repairs hold without HB1, the kit's weakest hold cell. Stacks of
+# it made 3,145 of the top's 4,342 hold cells, on the inputs and the SRAM
+# pins, where HB2 to HB4 give the same delay in fewer cells.
+set ::kit_hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Setup and hold are repaired at SS and FF together, so both corners are
 # loaded in this session.
 read_db $::env(IN_DB)
@@ -288,13 +294,13 @@ foreach sink [clock_sinks $clock_net] {
 set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own beside its clock pin. The SRAM
-# holds its inputs 50 ps after its clock at every corner, against a few ps
-# for a register, so its clock is tapped from the ungated trunk where it
-# comes 35 ps at SS (15 to 20 ps at FF) before the clock of the registers
-# that drive its inputs. Tapped two levels above a register leaf, it came
-# 13 ps after them at FF (median), and 1,542 hold cells padded the SRAMs'
-# inputs in 1.1. The earlier clock also gives the SRAMs' outputs, 218 ps
+# Each SRAM gets a clock buffer of its own. The SRAM holds its inputs 50 ps
+# after its clock at every corner, against a few ps for a register, so its
+# clock is tapped from the ungated trunk where it comes 55 ps at SS before
+# the clock of the registers that drive its inputs. Tapped two levels above
+# a register leaf, it came 13 ps after them at FF (median), and 1,542 hold
+# cells padded the SRAMs' inputs in 1.1; 35 ps ahead still left 1,060.
+# An aim of 65 ps brought 1,600 more repeaters onto the spine. The earlier clock also gives the SRAMs' outputs, 218 ps
 # after the clock, that much more of the cycle.
 proc arrival_ps {iterm} {
   set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
@@ -371,8 +377,18 @@ while {[llength $nets]} {
   }
 }
 
-set sram_lead 35.0
-set buffer_delay 20.0
+# The buffer stands at the feed's driver, so that its wire to the SRAM is
+# its own load. Beside the SRAM, that wire loaded the trunk net and made
+# the registers on it up to 5 ps later.
+proc sram_buffer_on_feed {buffer feed} {
+  lassign [dict get $::trunk $feed] point
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+}
+
+set sram_lead 55.0
+set buffer_delay 40.0
 set wire_delay 0.3
 set longest_feed 120
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -407,16 +423,11 @@ foreach iterm $ram_clocks {
   if {![llength $candidates]} {
     error "no trunk net within [expr {2 * $longest_feed}] um of SRAM [$ram getName]"
   }
-  set ram_box [$ram getBBox]
-  set x [expr {[lindex $pin 0] - [$ram_box xMin] < [$ram_box xMax] - [lindex $pin 0] ?
-    [$ram_box xMin] - 2 * $dbu : [$ram_box xMax] + $dbu}]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x [lindex $pin 1]
-  $buffer setPlacementStatus PLACED
 
   # The feeds nearest the aim by estimate are timed with the buffer on
   # them, and the search ends within 10 ps before the aim and 5 ps after
@@ -426,7 +437,7 @@ foreach iterm $ram_clocks {
   set tried {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
     lassign $candidate estimate reach feed
-    [$buffer findITerm A] connect $feed
+    sram_buffer_on_feed $buffer $feed
     estimate_parasitics -placement
     set clock [arrival_ps $iterm]
     lappend tried [list [expr {abs($clock - $aim)}] $reach $feed $clock]
@@ -437,7 +448,7 @@ foreach iterm $ram_clocks {
   }
   if {[[$buffer findITerm A] getNet] eq "NULL"} {
     lassign [lindex [lsort -real -index 0 $tried] 0] miss reach feed clock
-    [$buffer findITerm A] connect $feed
+    sram_buffer_on_feed $buffer $feed
   }
   if {abs($clock - $aim) > 30.0} {
     error "SRAM [$ram getName]: clock at [format %.1f $clock] ps against an aim of [format %.1f $aim] ps"

@@ -1,5 +1,8 @@
 source flow/common/session.tcl
 
+# HOLD CELLS
+set ::kit_hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # FLOW VIEW
 # Hold at the router's extraction is repaired in the flow's constraints,
 # whose free scan enables cover the paths of both modes.

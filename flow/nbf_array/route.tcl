@@ -1,5 +1,8 @@
 source flow/common/session.tcl
 
+# HOLD CELLS
+set ::kit_hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 read_db $::env(IN_DB)
 define_corners SS FF
 foreach corner {SS FF} {
