@@ -19,13 +19,15 @@ step array-gds make nbf_array-gds
 # fit the memory budget; the planned peaks are those measured in the clean
 # run of release 1.2 (runs/r13_table_readback.rst), with some room. An open verdict (every
 # miss listed in signoff/pending) exits 0. SIGNOFF_OPTIONS adds options to
-# every run, such as --record after a layout change.
+# every run, such as --record after a layout change; TILE_SIGNOFF_OPTIONS and
+# ARRAY_SIGNOFF_OPTIONS, where set, take its place for one level, so that a
+# level whose figures are already recorded can run with --release.
 TILE_SIGNOFF_MB=12000
 TOP_SIGNOFF_MB=30000
 OWN_CHECK_MB=6000
 FLAT_TIMING_MB=12000
-step tile-signoff signoff run signoff/nbf_tile.toml ${SIGNOFF_OPTIONS:-}
-beside array-signoff $TOP_SIGNOFF_MB signoff run signoff/nbf_array.toml ${SIGNOFF_OPTIONS:-}
+step tile-signoff signoff run signoff/nbf_tile.toml ${TILE_SIGNOFF_OPTIONS-${SIGNOFF_OPTIONS:-}}
+beside array-signoff $TOP_SIGNOFF_MB signoff run signoff/nbf_array.toml ${ARRAY_SIGNOFF_OPTIONS-${SIGNOFF_OPTIONS:-}}
 
 # OWN CHECKS
 # They start as the memory budget allows, beside the tops' runs.
