@@ -589,17 +589,17 @@ root, which stood by the notch's inner corner where the rows and the
 supply grid end, are spread over the rows below and to the left of the
 pin.
 
-Every SRAM clock pin gets a buffer of its own after the tree is built.
+Every SRAM clock pin gets a BUFx12 of its own after the tree is built.
 The SRAM holds its inputs 50 ps after its clock at every corner, against a
 few picoseconds for a register, so its clock is tapped from the ungated
 trunk where it is aimed to arrive 55 ps at SS before the mean clock of the
-registers in the fan-in of its inputs. Each feed is the trunk net within
-120 um (240 um where none is near) that meets that aim, checked by timing
-the tapped buffer, which should land within 10 ps before the aim and 5 ps
-after it; where none of the ten nearest by estimate does, the nearest in
-time stays, and one more than 30 ps off stops the stage. The buffer
-stands at the feed's driver, so that its wire to the SRAM loads the buffer
-and not the trunk net, which serves registers too. The earlier clock also
+registers in the fan-in of its inputs. Each feed is a trunk net within
+120 um that meets that aim, checked by timing the tapped buffer, which
+should land within 10 ps before the aim and 5 ps after it. Where none of
+the ten nearest by estimate does, the one nearest in time stays, and one
+more than 30 ps off stops the stage. The buffer stands at the feed's
+driver, so that its wire to the SRAM loads the buffer and not the trunk
+net, which serves registers too. The earlier clock also
 gives the SRAM's outputs that much more of the cycle. The SRAM inputs'
 setup at SS pays for it, and their drivers stand beside the SRAMs. An aim
 of 35 ps left 1,060 hold cells on the SRAM inputs, and 65 ps brought about

@@ -300,8 +300,9 @@ set tree_cells [expr {[core_cell_count] - $cells_before_tree}]
 # the clock of the registers that drive its inputs. Tapped two levels above
 # a register leaf, it came 13 ps after them at FF (median), and 1,542 hold
 # cells padded the SRAMs' inputs in 1.1; 35 ps ahead still left 1,060.
-# An aim of 65 ps brought 1,600 more repeaters onto the spine. The earlier clock also gives the SRAMs' outputs, 218 ps
-# after the clock, that much more of the cycle.
+# An aim of 65 ps brought 1,600 more repeaters onto the spine. The earlier
+# clock also gives the SRAMs' outputs, 218 ps after the clock, that much
+# more of the cycle.
 proc arrival_ps {iterm} {
   set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
   if {$pin eq ""} {
@@ -347,8 +348,8 @@ proc input_registers {ram} {
 # Ungated trunk nets, with their driver's place and the arrival at its
 # output. The tile branch and the leaves at registers are left out, since
 # a far load on a leaf slowed the SRAM and every register on it. A feed's
-# arrival at the SRAM is first estimated at 20 ps for the buffer and
-# 0.3 ps/um of wire, within 120 um, or 240 um where none is that near.
+# arrival at the SRAM is first estimated at 40 ps for the buffer and
+# 0.3 ps/um of wire, within 120 um.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set trunk {}
@@ -379,7 +380,8 @@ while {[llength $nets]} {
 
 # The buffer stands at the feed's driver, so that its wire to the SRAM is
 # its own load. Beside the SRAM, that wire loaded the trunk net and made
-# the registers on it up to 5 ps later.
+# the registers on it up to 13 ps later. A BUFx12 drives it, since a BUFx8
+# on 60 um gave the SRAM clock 57 ps of slew at TT.
 proc sram_buffer_on_feed {buffer feed} {
   lassign [dict get $::trunk $feed] point
   $buffer setLocation {*}$point
@@ -391,7 +393,7 @@ set sram_lead 55.0
 set buffer_delay 40.0
 set wire_delay 0.3
 set longest_feed 120
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set out [open $stage_dir/sram_clocks.txt w]
 puts $out [format "%-52s %-28s %7s %7s %7s %7s" SRAM feed "um" "drivers" "aim" "clock"]
 set sram_rows {}
@@ -407,21 +409,16 @@ foreach iterm $ram_clocks {
   set aim [expr {$drivers - $sram_lead}]
   set pin [center $iterm]
   set candidates {}
-  foreach reach_limit [list $longest_feed [expr {2 * $longest_feed}]] {
-    dict for {net place} $trunk {
-      lassign $place point time
-      set reach [distance $point $pin]
-      if {$reach <= $reach_limit * $dbu} {
-        set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
-        lappend candidates [list [expr {abs($expected - $aim)}] $reach $net]
-      }
-    }
-    if {[llength $candidates]} {
-      break
+  dict for {net place} $trunk {
+    lassign $place point time
+    set reach [distance $point $pin]
+    if {$reach <= $longest_feed * $dbu} {
+      set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
+      lappend candidates [list [expr {abs($expected - $aim)}] $reach $net]
     }
   }
   if {![llength $candidates]} {
-    error "no trunk net within [expr {2 * $longest_feed}] um of SRAM [$ram getName]"
+    error "no trunk net within $longest_feed um of SRAM [$ram getName]"
   }
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]

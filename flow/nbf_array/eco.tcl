@@ -15,8 +15,10 @@ set eco_top_layer M7
 set eco_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PORT HOLD
-# The inputs' hold is repaired here alone, on extracted wires, for 7 ps
-# more than the registers', since sign-off asks 10 ps of them at FF. The
+# The inputs' hold is repaired here alone, on extracted wires, for 10 ps
+# more than the registers', since sign-off asks 10 ps of them at FF and
+# the mode constraints take the clock's mean from a reference register,
+# which left 2.5 ps less than the flow's view with 7 ps. The
 # earlier stages leave the inputs out, so their cells come in this pass,
 # which may add up to 5% of the cells. A hold cell costs about twice at SS
 # what it gives at FF, and the one on frc_ready left its setup at +17.7 ps,
@@ -25,7 +27,7 @@ set eco_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 # the plain constraints and keeps the shared 2%.
 proc eco_hold_view {} {
   global eco_sdc
-  input_hold_view 7 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
+  input_hold_view 10 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
   repair_hold 5 -max_buffer_percent 5
   read_sdc $eco_sdc
   repair_timing -setup -setup_margin 32 -skip_buffer_removal
