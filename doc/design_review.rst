@@ -403,9 +403,10 @@ faults it showed, and what became of them:
        trunk net within 240 um, which for the home SRAM would have put
        its clock 317 ps ahead and failed its inputs' setup by about
        180 ps.
-     - The fallback keeps the same aim with the longer reach, and stops
-       the stage when nothing meets it.
-     - Not met in R17 (every SRAM found a feed within 120 um)
+     - The fallback kept the same aim with the longer reach. Since the
+       review of the SRAM feeds (M5 below) it is gone: a feed lies within
+       120 um, or the stage stops.
+     - Not met in R17 or R20 (every SRAM found a feed within 120 um)
    * - L4
      - medium
      - The setup repair after the inputs' hold cells ran under the
@@ -476,3 +477,82 @@ worst), each reset alone with ``TABLE_SEL`` set and the first access after
 it (the RTL is 1.2's, so T1 and T5 hold), the SRAM outputs into their
 capturing registers, and scan shift (no chain crosses a clock, chain 16
 keeps to fab_clk, and its tail buffers come before the hold repair).
+
+Review of the SRAM clock feeds and the top's hold cells
+--------------------------------------------------------
+
+Two later changes to the top were reviewed the same way: each SRAM's clock
+buffer stands at its feed's driver and is aimed 55 ps ahead of the SRAM's
+drivers at SS (35 ps before), and the top repairs hold with HB2 to HB4
+rather than HB1. The reviewer had the requirements, the changed Clocks
+section and the first layout of the change (R19g in
+``runs/r15_recovery.rst``), and worked every figure below by the router's
+timer on its extracted wires with the sign-off mode constraints. It worked
+the SRAM inputs' hold at FF and setup at SS, the SRAM outputs, the aim
+against the result, a far feed, scan shift near the changed buffers, the
+skew across both levels and the port hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M4
+     - medium
+     - The aim was not held. All twelve SRAM clocks landed 2.7 to 18.1 ps
+       after it at the tree stage, nine of them more than the 5 ps that
+       the specification allowed, so the routed lead was 41.8 to 76.8 ps
+       at SS rather than 55 ps. The feed was timed with a BUFx8 whose
+       long wire the estimate did not price.
+     - A BUFx12 drives the wire. In R20 the clocks land 2.6 ps before to
+       12.3 ps after the aim, six of them still more than 5 ps late. The
+       specification now gives the window as the search's aim and states
+       the fallback to the feed nearest in time; only a miss over 30 ps
+       stops the stage.
+     - The tree stage's ``sram_clocks.txt``; sign-off setup at SS
+   * - M5
+     - low
+     - A feed up to 240 um away was allowed on the buffer's own wire. On
+       placement estimates, 120 um gave 254.6 ps of slew at the SRAM
+       clock and 240 um 621.2 ps. In R19g the longest feed was 60 um, and
+       its slew 56.7 ps at TT against sign-off's 60 ps on clock pins.
+     - Feeds only within 120 um, and a BUFx12 (51.8 ps at TT on the same
+       feed in R20).
+     - Sign-off ``clocks`` and ``electrical``
+   * - M7
+     - medium
+     - The worst input hold at FF was +9.5 ps (``hld_data[55]``) against
+       the +10 ps port target, and no own check judges ports at FF.
+     - The inputs' hold is repaired for 10 ps beyond the registers'
+       rather than 7. R20 gives +21.8 ps (``frc_ready``) by the router's
+       timer.
+     - Sign-off ``slack`` (port hold at FF)
+   * - M9
+     - low
+     - The comment credited the move of the buffers with up to 5 ps on
+       the trunk's registers. Put back beside their SRAMs on the same
+       feeds, the registers below came 0 to 13.5 ps later on estimates,
+       most on the net that feeds two SRAMs.
+     - The comment gives 13 ps.
+     - --
+   * - M12
+     - low
+     - The power table gave 1.2's SRAM hold cells next to the new aim,
+       and a comment line ran to 118 characters.
+     - The run record gives 1.3's figures; the line is wrapped.
+     - ``runs/r15_recovery.rst``
+
+Worked without a fault (R19g): the SRAM inputs' hold, +19.8 ps at FF and
++75.7 ps at SS at worst, with 2 to 31 hold cells on each SRAM but 74 and
+77 on tooth 0's two table SRAMs (M1, M2); the SRAM inputs' setup at SS,
++130.9 ps at worst, and the SRAM outputs, +176.8 ps of setup at SS into
+the host read register and +127.8 ps of hold at FF (M3, M10); scan shift
+at FF, +11.5 ps across clock leaves and +12.5 ps near the SRAM clock
+buffers (M6); the skew across both levels, 63.7 ps at SS (M8); and the
+SRAM's clock, whose view sets a 157 ps minimum period and no pulse width
+(M11). The order of a host table read against the tiles' reads is a
+matter for the bench, and was not examined.

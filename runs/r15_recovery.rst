@@ -122,3 +122,88 @@ Port setup. With the inputs' hold repaired only at the last stage, on
 extracted wires, ``frc_ready`` got one HB2 (40.7 ps at SS) and kept
 +17.7 ps of setup; a setup repair after it, on the plain constraints,
 brought it to +27.0 ps.
+
+Candidate (R17)
+---------------
+
+R17 is the top laid out with the scripts of commit ``563f221`` in a fresh
+clone: 41,476 cells at the last stage, spine repeaters 9,693 and SRAM-pin
+hold cells 1,060 (census), setup +40.5 ps at SS and hold +10.7 ps at FF by
+the router's timer. Flat timing gave a skew across both levels of 70.2 ps
+at SS, 0.2 ps over the block's share. Its sign-off run S32 was stopped
+after the function checks had passed, and the clean run R18 on
+``a615acb`` was cut off with the machine in the tile's sign-off run, so
+neither left a verdict. The layout rebuilt to the same DEF on a new
+machine, and the second round started from it.
+
+SRAM clock feeds and hold cells (R19, R20)
+------------------------------------------
+
+Reading R17's hold cells by purpose (census, and the hold repair's log)
+gave two causes. The SRAM clocks came only 35 ps at SS ahead of their
+drivers, about 18 ps at FF, against the SRAM's 50 ps of hold, so 1,060
+hold cells padded SRAM inputs. And 3,145 of the top's 4,342 hold cells
+were HB1, the weakest hold cell, stacked up to five deep on the inputs.
+Each try below changed the tree stage or the hold repair on R17's
+placement and ran to the last stage (router's figures; the skew is from
+``make nbf_array-flat-timing``).
+
+=============================================== ====== ====== ========= ========
+try (R19)                                       cells  skew   SRAM-pin  setup SS
+                                                       ps     hold      ps
+                                                              cells
+=============================================== ====== ====== ========= ========
+R17: aim 35 ps, buffer beside the SRAM          41,476 70.2   1,060     +40.5
+a: aim 50 ps, beside the SRAM                   40,841 78.5   505       +47.4
+b: aim 65 ps, beside the SRAM                   40,620 75.3   53        +46.6
+c: aim 65 ps, buffer at the feed's driver,      41,073 64.0   --        +52.8
+estimated at 20 ps
+d: as c, estimated at 40 ps                     43,291 64.3   315       +45.5
+e: aim 55 ps, at the driver, estimated at 40 ps 40,978 65.4   310       +59.2
+f: e with hold repair by HB3 and HB4 only       40,430 63.5   --        +53.2
+g: e with hold repair by HB2 to HB4             40,462 63.7   334       +60.1
+h: g with the inputs' hold margin 10 ps, not 7  40,422 --     --        +60.2
+i: h with a BUFx12f at each SRAM                39,918 71.3   --        +37.4
+j: h with a BUFx10                              40,156 65.7   --        +33.0
+R20: h with a BUFx12 (kept, ``6397194``)        40,195 65.3   --        +51.9
+=============================================== ====== ====== ========= ========
+
+Beside the SRAM, the buffer's wire to the SRAM loaded the trunk net, and
+the registers on that net came later: the top's latest register moved from
+404.6 to 409.8 ps (b) and 412.7 ps (a). At the feed's driver the wire is
+the buffer's own load, and the latest register came at 398.1 ps (c). At an
+aim of 65 ps some SRAM clocks landed up to 78 ps ahead (d), and the spine
+took 1,576 more repeaters (11,236 against 9,660), so 55 ps was kept. Hold
+repair on R17 without HB1 (HB3 and HB4 alone: 41,240 cells; HB4 alone:
+41,302) took BUFx2 in its place; with HB2 allowed it kept the delay per
+cell and the FF hold margin (f left +9.1 ps). The input margin and the
+BUFx12 answer the review of g (``doc/design_review.rst``, M4 to M7): the
+worst input hold at FF came from +9.5 to +21.8 ps, and the worst SRAM
+clock slew at TT from 56.7 to 51.8 ps. A BUFx12f held the aim best but
+loaded the trunk with 2.4 fF a pin and widened the skew.
+
+R20 against R17 (census):
+
+================================== ======= =======
+cells by purpose                   R17     R20
+================================== ======= =======
+spine repeaters                    9,693   9,673
+other repeaters and repair         2,857   2,884
+hold cells at register pins        2,246   2,129
+hold cells at SRAM pins            1,060   218
+hold cells at scan inputs          487     416
+hold cells at logic                518     287
+hold cells at ports                31      36
+clock tree                         957     957
+routed signal cells, macros too    41,509  40,228
+================================== ======= =======
+
+Clock power. S33's power table gives the top's clock buffers 5.74 mW,
+above 1.2's 4.56 mW: the trunk has 384 buffers (5.12 mW) against 292 in
+R15, and the registers' mean arrival at SS is 395.8 ps against 377.0 ps
+(``make nbf_array-clock-report``). The register trees' commands are those
+of 1.1. On R15's placement the tree stage of 1.1 built 837 clock buffers
+and that of 1.3 built 1,051, while on R20's placement 1.1's fixed tile
+branch gave 977 and the derived one 927. The builder's count thus moves by
+50 to 200 buffers with the branch's points alone, in either direction, and
+the cause of the larger trunk was not isolated.
