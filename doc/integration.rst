@@ -23,7 +23,7 @@ Integration must take again the top's views:
 
 What stays: the pins, their order and layers, the outline and the
 ``core_clk`` pin at the notch's inner corner (the top's abstract LEF is
-the same bytes as 1.2's and 1.1's, ``make nbf_array-abstract`` on R17),
+the same bytes as 1.2's and 1.1's, ``make nbf_array-abstract`` on R20, sha256 ``afb018aa``),
 every view of the tile, and the host's registers (``interface.rst``),
 ``TABLE_SEL`` included. ``make handoff`` builds the views from the routed
 top of main.

@@ -130,6 +130,22 @@ S31 (tree)     nbf_array sign-off --      --      --        --         --      -
 R17 563f221    nbf_array eco      +40.5   0       +10.7 FF  0          0       -- (41,476 cells)
 S32 563f221    nbf_array sign-off --      --      --        --         --      -- (in the record)
                (whole)
+R18 a615acb    both      clean    --      --      --        --         --      -- (cut off in the
+                         run                                                   tile's sign-off)
+R19 (tree)     nbf_array cts to   --      --      --        --         --      -- (SRAM clock feed
+                         eco                                                   and hold cell
+                                                                               tries)
+R20 6397194    nbf_array eco      +51.9   0       +11.3 FF  0          0       -- (40,195 cells)
+S33 6397194    nbf_array sign-off --      --      --        --         0       -- (placement,
+               (partial)                                                       routing, power,
+                                                                               IR, goals:
+                                                                               placed 40,208,
+                                                                               wire 1.226M um,
+                                                                               tiles not
+                                                                               counted)
+S34 6397194    nbf_array sign-off --      --      --        --         --      -- (127.78 mW, IR
+               (power,                                                         1.68%, the tiles
+               ir)                                                             at 7.00 mW each)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
