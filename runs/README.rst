@@ -146,6 +146,18 @@ S33 6397194    nbf_array sign-off --      --      --        --         0       -
 S34 6397194    nbf_array sign-off --      --      --        --         --      -- (127.78 mW, IR
                (power,                                                         1.68%, the tiles
                ir)                                                             at 7.00 mW each)
+R21 3fa224f    both      clean    --      --      --        --         --      -- (88.9 minutes)
+                         run
+S35 3fa224f    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (clean,
+               release,
+               PASS)
+S36 3fa224f    nbf_array sign-off +55.8   0       +10.7 FF  --         0       6,658.2 (own cells,
+               (clean,                                                         two goals open)
+               OPEN)
+S37 3fa224f    nbf_array sign-off +55.8   0       +10.7 FF  --         0       6,658.2 (fails on
+               (release,                                                       the two open
+               FAIL)                                                           goals)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -191,8 +203,11 @@ Records
 * ``r15_recovery.rst``: release 1.3's top laid out again with the
   read-back in its RTL: the baseline R15 with 1.1's scripts and its
   partial sign-off run S30, the tries R16 at the clock tree, the spine,
-  the SRAM clocks and the port paths, with S31, and R17 with its
-  sign-off run S32 and our own checks.
+  the SRAM clocks and the port paths, with S31, R17 with its
+  sign-off run S32, the second round R19 at the SRAM clock feeds and the
+  hold cells, the kept layout R20 with its partial runs S33 and S34, and
+  the clean run R21 of release 1.3 (S35 tile, S36 top) with its release
+  run S37.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of

@@ -207,3 +207,103 @@ and that of 1.3 built 1,051, while on R20's placement 1.1's fixed tile
 branch gave 977 and the derived one 927. The builder's count thus moves by
 50 to 200 buffers with the branch's points alone, in either direction, and
 the cause of the larger trunk was not isolated.
+
+Partial sign-off runs on R20 (S33, S34)
+---------------------------------------
+
+S33 ran ``--only placement,routing,power,ir,goals`` on R20: 40,208 placed
+cells, 1.226M um of wire, router and DRC clean. It found no whole run of
+the tile in the build folder and counted the tiles at 0 mW, so its power
+(71.79 mW) and drop do not stand. S34 ran ``--only power,ir`` with a
+scratch configuration, not committed, that gave each tile the 6.9995 mW of
+its own run (``[power] macro_mw``): 127.78 mW, and a drop of 1.49% on
+``VDD`` and 1.68% on ``VSS``, at the builder's root by the notch corner.
+The tiles' current moved the drop by 0.01 points, so S30's 1.52% on R15,
+which left them out too, was nearly right. The pending list took S34's
+power and S33's wire before the clean run.
+
+Clean run (R21)
+---------------
+
+One ``make signoff TILE_SIGNOFF_OPTIONS=--release
+ARRAY_SIGNOFF_OPTIONS=--record`` ran on commit ``3fa224f`` in a fresh
+clone, under ``env -i`` with an empty ``HOME`` and an empty build folder.
+It built both levels again to the same DEFs as R20 (and the tile to 1.2's),
+and took 88.9 minutes:
+
+=============================== ======= ========== ==========================
+step                            seconds peak MB    result
+=============================== ======= ========== ==========================
+layout of both levels           301     3,504      pass
+GDS of the tile                 30      246        pass
+GDS of the top                  101     1,633      pass
+sign-off of the tile (S35)      944     28,613     SIGNOFF PASS, release bars
+sign-off of the top (S36)       3,855   29,517     SIGNOFF OPEN, goals
+own checks, 12 beside S36       5 to 65 2 to 2,684 all pass
+clock report, power breakdown   10, 20  19, 855    pass
+=============================== ======= ========== ==========================
+
+::
+
+  SIGNOFF PASS nbf_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  OPEN  goals        5 of 7 items passed, 0 s
+          fail power_mw: 127.78 (at most 125.8) [open: ...]
+          fail wire_length_um: 1.226e+06 (at most 1.15e+06) [open: ...]
+  SIGNOFF OPEN nbf_array (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clone had no locked files beside it, so the lock check was not
+applicable in both runs; ``signoff lock`` on the project's checkout at
+``3fa224f`` passes (49 files). The tile's record check matched R14's
+figures (16 items). The top's worst paths in S36:
+
+* setup at SS, func: +55.8 ps, ``hld_data[73]`` into
+  ``u_hld_port.g_entry[1].entry_q[73]``, the worst port path too (1.2:
+  +27.2 ps on ``frc_ready``);
+* hold at FF: +10.7 ps, the scan link from
+  ``u_force.u_out_port.g_entry[0].entry_q[32]`` to ``entry_q[30]``, in
+  both modes; the worst port hold is +22.6 ps (``ahb_hsel``);
+* hold at SS: +28.9 ps; setup in shift at SS: +160.0 ps.
+
+Own checks on the same build: scan shift of all 17 chains at the top and 4
+in the tile, control outputs after reset and the latencies (6 and 7) on
+the routed netlists, the planted fault in table SRAM 5 (one word differs,
+the other seven SRAMs read back clean), the floorplan targets (24 and 13),
+the Vt mix (9.39% SLVT at the top, 12.51% in all), the spine report, the
+read path (+158.1 ps at SS from table SRAM 2.1, the worst), and flat
+timing (setup +15.2 ps at SS, hold +10.7 ps at FF, skew 65.3 ps at SS).
+The power breakdown adds up with the macros to S36's 127.783 mW; the
+top's clock is 6.04 mW of its 11.76 mW (1,059 cells), of which the
+trunk's ungated buffers are 4.32 mW.
+
+Recovery against 1.2:
+
+====================================== =============== =========== ==========================
+figure                                 1.2 (run)       1.3 target  1.3 (run)
+====================================== =============== =========== ==========================
+top power at TT on the workload        126.79 mW (S26) 125.8 mW    127.78 mW (S36), open
+top's own cells at TT                  10.79 mW (S26)  9.8 mW      11.76 mW (S36), open
+top clock buffers at TT                4.56 mW (S26)   3.5 mW      5.77 mW (S36), open
+spine repeaters (census)               14,685 (S26)    8,000       9,673 (R21), open
+top placed cells                       46,654 (S26)    41,000      40,208 (S36), met
+top wire length                        1.289M um (S26) 1.15M um    1.226M um (S36), open
+worst port setup at SS                 +27.2 ps (S26)  +30 ps      +55.8 ps (S36), met
+top static IR drop on VSS              2.27% (S26)     2.0%        1.68% (S36), met
+====================================== =============== =========== ==========================
+
+Release run (S37)
+-----------------
+
+The sign-off command then ran with ``--release`` on the top, in the same
+clone and build, with ``runs/signoff.csv`` holding R21's record (the bytes
+committed in ``6f6bae1``). It took 3,947 s::
+
+  FAIL  goals        5 of 7 items passed, 0 s
+          fail power_mw: 127.78 (at most 125.8) [open: ...]
+          fail wire_length_um: 1.226e+06 (at most 1.15e+06) [open: ...]
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL nbf_array (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars fail every open item, so the two open goals fail the
+top's release run; every other check passes. The tile's run in R21 was
+its release run (S35, PASS).
+
