@@ -63,6 +63,7 @@ module nbf_array_tb;
   int          errors = 0;
   logic [31:0] rng_state = 32'h2545_f491;
   real         core_period = 0.68;
+  real         fab_period = FAB_PERIOD;
   int          cycle = 0;
 
   function automatic void fail(input string message);
@@ -102,7 +103,7 @@ module nbf_array_tb;
 
   initial begin
     #(0.29);
-    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+    forever #(fab_period / 2.0) fab_clk = ~fab_clk;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -815,14 +816,14 @@ module nbf_array_tb;
   // fab_rst_n moves a quarter period after a rising edge, away from the master's negedge steps.
   task automatic fab_reset_start();
     @(posedge fab_clk);
-    #(FAB_PERIOD / 4.0);
+    #(fab_period / 4.0);
     fab_rst_n = 1'b0;
   endtask
 
   task automatic fab_reset_end(input int length);
     repeat (length - 1) @(posedge fab_clk);
     @(posedge fab_clk);
-    #(FAB_PERIOD / 4.0);
+    #(fab_period / 4.0);
     fab_rst_n = 1'b1;
     @(negedge fab_clk);
   endtask
@@ -961,6 +962,42 @@ module nbf_array_tb;
     wait_idle("after the core reset");
   endtask
 
+  // A STATUS read that a one-cycle core reset meets 0 to 15 core_clk cycles after its
+  // address phase, with fab_clk slower than at its rating but below 6 ns. While the slave
+  // sees the ready flag low, STATUS reads 0; otherwise bit 1 is set.
+  task automatic status_read_core_reset();
+    real         periods [4];
+    int          taken;
+    int          zeros;
+    periods = '{3.1, 3.9, 4.7, 5.3};
+    foreach (periods[p]) begin
+      fab_period = periods[p];
+      zeros = 0;
+      repeat (4) @(posedge fab_clk);
+      for (int delay = 0; delay < 16; delay++) begin
+        set_access(0, 1'b0, A_STATUS);
+        taken = ahb_taken;
+        fork
+          ahb_batch(1);
+          begin
+            wait (ahb_taken != taken);
+            repeat (delay) @(negedge core_clk);
+            core_reset_pulse(1);
+          end
+        join
+        if (access_status[0] == ST_OKAY && access_rdata[0] != 32'h0 && !access_rdata[0][1])
+          fail($sformatf("STATUS read %h with a core reset %0d core_clk cycles into it (fab_clk %0.1f ns), expected 0 while the ready flag is low",
+                         access_rdata[0], delay, fab_period));
+        if (access_status[0] == ST_OKAY && access_rdata[0] == 32'h0)
+          zeros++;
+        wait_core_ready();
+      end
+      $display("STATUS read against a core reset at fab_clk %0.1f ns: %0d of 16 read 0", fab_period, zeros);
+    end
+    fab_period = FAB_PERIOD;
+    repeat (4) @(posedge fab_clk);
+  endtask
+
   task automatic test_core_reset();
     bring_up("small");
     for (int k = 0; k < 20; k++)
@@ -977,6 +1014,7 @@ module nbf_array_tb;
     traffic_reset(beat_count / 2, 12);
     start_stream(0, job_count);
     traffic_reset(beat_count / 3, 1);
+    status_read_core_reset();
   endtask
 
   // A one-cycle or longer fab reset lands some cycles after an access starts. The access in the
