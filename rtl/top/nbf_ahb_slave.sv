@@ -95,13 +95,15 @@ module nbf_ahb_slave (
   assign abort     = slave_rst_n & pending & req_q & ready_lost & settled & !ready_sync & !ack_sync;
   assign finish    = reject | complete | abort;
 
-  // STATUS is answered here while the core is not ready, so that software
-  // can poll for the flag.
+  // STATUS is answered here whenever the slave sees the core ready flag low,
+  // also for an access that the core completed before a core reset, so that
+  // software can poll for the flag and every answer is of one moment: 0 with
+  // the flag low, the core's answer with bit 1 set while it is high.
   always_comb begin
-    if (complete) begin
+    if (complete && !(is_status && !ready_sync)) begin
       finish_error = rsp_error;
       finish_data  = rsp_rdata;
-      finish_data[1] = rsp_rdata[1] | (is_status & ready_sync);
+      finish_data[1] = rsp_rdata[1] | is_status;
     end else begin
       finish_error = !is_status;
       finish_data  = '0;
