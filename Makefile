@@ -54,7 +54,7 @@ define pnr_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(1)-$(3)
 	@scripts/run_stage $(BUILD)/$(1)/$(2) $(lastword $(subst =, ,$(call stage_input,$(1),$(3)))) \
-	  flow/$(1)/$(2).tcl flow/common/session.tcl $(wildcard flow/common/$(2).tcl scripts/scan_*.tcl) $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
+	  flow/$(1)/$(2).tcl flow/common/session.tcl flow/common/routing.tcl $(wildcard flow/common/$(2).tcl scripts/scan_*.tcl) $(PNR_INPUTS) $(call level_inputs,$(1)) -- \
 	  $(call level_env,$(1),$(2)) $(call stage_input,$(1),$(3)) $(PNR_COMMAND) flow/$(1)/$(2).tcl
 endef
 

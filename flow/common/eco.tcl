@@ -1,3 +1,5 @@
+source flow/common/routing.tcl
+
 # TWO CORNERS
 define_corners SS FF
 read_db $::env(IN_DB)
@@ -57,8 +59,7 @@ filler_placement $eco_fillers
 global_connect
 detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
   -output_drc $stage_dir/route_drc.rpt -droute_time_limit 2700
-drt::check_drc -output_file $stage_dir/drc.rpt
-check_wiring
+set routing_faults [count_routing_faults $stage_dir/drc.rpt]
 save_stage
 
 # ROUTED TIMING
@@ -73,3 +74,4 @@ foreach corner {SS FF} {
 }
 
 report_stage final
+stop_on_routing_faults $routing_faults $stage_dir/drc.rpt

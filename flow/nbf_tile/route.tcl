@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source flow/common/routing.tcl
 
 # TWO CORNERS
 define_corners SS FF
@@ -62,8 +63,7 @@ check_placement
 # The time limit ends a route that does not converge.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
   -output_drc $stage_dir/route_drc.rpt -droute_time_limit 2700
-drt::check_drc -output_file $stage_dir/drc.rpt
-check_wiring
+set routing_faults [count_routing_faults $stage_dir/drc.rpt]
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
@@ -97,3 +97,4 @@ foreach corner {SS FF} {
 }
 
 report_stage
+stop_on_routing_faults $routing_faults $stage_dir/drc.rpt
