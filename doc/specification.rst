@@ -294,7 +294,9 @@ Control and errors
   by ``fab_rst_n`` straight from the pin, with ``ahb_hreadyout`` high during
   reset, so that an address phase in the first cycle after reset is captured.
   Its data phase is held (``ahb_hreadyout`` low) until the rest of the slave
-  has left reset.
+  has left reset. A transfer can still happen at the ``core_clk`` edge that
+  first samples ``core_rst_n`` low and at the two after it, and none from the
+  third on.
 - A reset of ``core_clk`` alone clears the core logic and registers (including
   ``CUTOFF``, ``INV_RC2`` and ``CTRL``), drops every ready and valid at the
   ports, and leaves SRAM contents as they were, so the tables survive. The
@@ -323,7 +325,8 @@ writes the response registers and raises ``ack``. The slave synchronizes
 once it sees ``req`` low. Only ``req``, ``ack`` and the ready flag pass
 through synchronizers; the holding and response registers are stable while
 they are read. A register access holds ``ahb_hreadyout`` low for 4 to 5
-``fab_clk`` cycles, and a table access for up to 9.
+``fab_clk`` cycles when the handshake is idle and up to 6 right after another
+core access, and a table access for up to 9.
 
 The hazards of a reset of one side, and how they are handled:
 
@@ -341,7 +344,8 @@ The hazards of a reset of one side, and how they are handled:
   state, so a slave that missed a short reset sees the flag stay low under
   its old request and aborts it with ERROR after 16 cycles.
 - Served just before a core reset. ``ack`` and the response registers carry
-  no reset, so the access completes with its own answer.
+  no reset, so the access completes with its own answer; only a ``STATUS``
+  access that completes while the slave sees the flag low answers 0, as below.
 - Table write cut by a core reset. The datapath reports a write done in the
   cycle that the SRAMs take it, and a done seen on the first edge of a core
   reset still answers, so a write is answered OKAY exactly when it was
@@ -349,7 +353,9 @@ The hazards of a reset of one side, and how they are handled:
 
 The hold-off assumes a ``fab_clk`` period below about 6 ns, so that the
 slave always sees the low pulse of the ready flag. ``STATUS`` answers OKAY
-while the flag is low and reads 0 then, so software can poll it.
+while the flag is low and reads 0 then, so software can poll it. The slave
+judges the flag when it answers, also for a ``STATUS`` access that the core
+served before a reset, so an OKAY answer to ``STATUS`` is 0 or has bit 1 set.
 
 Floorplan
 ---------
@@ -594,12 +600,16 @@ The SRAM holds its inputs 50 ps after its clock at every corner, against a
 few picoseconds for a register, so its clock is tapped from the ungated
 trunk where it is aimed to arrive 55 ps at SS before the mean clock of the
 registers in the fan-in of its inputs. Each feed is a trunk net within
-120 um that meets that aim, checked by timing the tapped buffer, which
+180 um that meets that aim, checked by timing the tapped buffer, which
 should land within 10 ps before the aim and 5 ps after it. Where none of
 the ten nearest by estimate does, the one nearest in time stays, and one
 more than 30 ps off stops the stage. The buffer stands at the feed's
 driver, so that its wire to the SRAM loads the buffer and not the trunk
-net, which serves registers too. The earlier clock also
+net, which serves registers too. A feed over 60 um ends in a second
+BUFx12 beside the SRAM, so that the long wire drives a buffer's input and
+the SRAM's 25 fF clock pin sees a short one; the SRAMs by the clock pin
+and at the top of the trunk, whose near trunk nets come 300 ps or later,
+take their feeds so from the trunk's upper levels. The earlier clock also
 gives the SRAM's outputs that much more of the cycle. The SRAM inputs'
 setup at SS pays for it, and their drivers stand beside the SRAMs. An aim
 of 35 ps left 1,060 hold cells on the SRAM inputs, and 65 ps brought about

@@ -349,7 +349,7 @@ proc input_registers {ram} {
 # output. The tile branch and the leaves at registers are left out, since
 # a far load on a leaf slowed the SRAM and every register on it. A feed's
 # arrival at the SRAM is first estimated at 40 ps for the buffer and
-# 0.3 ps/um of wire, within 120 um.
+# 0.3 ps/um of wire, within 180 um.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set trunk {}
@@ -381,21 +381,37 @@ while {[llength $nets]} {
 # The buffer stands at the feed's driver, so that its wire to the SRAM is
 # its own load. Beside the SRAM, that wire loaded the trunk net and made
 # the registers on it up to 13 ps later. A BUFx12 drives it, since a BUFx8
-# on 60 um gave the SRAM clock 57 ps of slew at TT.
-proc sram_buffer_on_feed {buffer feed} {
+# on 60 um gave the SRAM clock 57 ps of slew at TT. A feed over 60 um
+# ends in a second BUFx12 beside the SRAM, so that the long wire drives a
+# buffer's input rather than the SRAM's 25 fF clock pin: on one BUFx12,
+# 92 um of feed took 120 ps from the trunk net to the SRAM, and the SRAMs
+# by the clock pin, whose near trunk nets come 300 ps or later, landed up
+# to 41 ps after their aim. Since the SRAM's pin then sees only the short
+# wire from that buffer, such a feed may reach 180 um, where the earlier
+# trunk nets lie for the SRAMs at the top of the trunk.
+proc sram_buffer_on_feed {buffer near feed reach ram_pin} {
   lassign [dict get $::trunk $feed] point
   $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
+  $ram_pin disconnect
+  if {$reach > $::repeat_reach * $::dbu} {
+    [$near findITerm A] connect [[$buffer findITerm Y] getNet]
+    $ram_pin connect [[$near findITerm Y] getNet]
+  } else {
+    [$near findITerm A] disconnect
+    $ram_pin connect [[$buffer findITerm Y] getNet]
+  }
 }
 
 set sram_lead 55.0
 set buffer_delay 40.0
 set wire_delay 0.3
-set longest_feed 120
+set longest_feed 180
+set repeat_reach 60
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set out [open $stage_dir/sram_clocks.txt w]
-puts $out [format "%-52s %-28s %7s %7s %7s %7s" SRAM feed "um" "drivers" "aim" "clock"]
+puts $out [format "%-52s %-28s %7s %7s %7s %7s %7s" SRAM feed "um" "drivers" "aim" "clock" "near"]
 set sram_rows {}
 set index 0
 foreach iterm $ram_clocks {
@@ -413,7 +429,8 @@ foreach iterm $ram_clocks {
     lassign $place point time
     set reach [distance $point $pin]
     if {$reach <= $longest_feed * $dbu} {
-      set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
+      set buffers [expr {$reach > $repeat_reach * $dbu ? 2 : 1}]
+      set expected [expr {$time + $buffers * $buffer_delay + $wire_delay * $reach / $dbu}]
       lappend candidates [list [expr {abs($expected - $aim)}] $reach $net]
     }
   }
@@ -424,7 +441,14 @@ foreach iterm $ram_clocks {
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  # The buffer beside the SRAM stands 3 um left of its clock pin, on the
+  # edge that holds its pins; legalizing places it after the repair.
+  set near [odb::dbInst_create $block $buffer_master clkbuf_sram_${index}_near]
+  set near_net [odb::dbNet_create $block clknet_sram_${index}_near]
+  $near_net setSigType CLOCK
+  [$near findITerm Y] connect $near_net
+  $near setLocation [expr {[lindex $pin 0] - round(3 * $dbu)}] [lindex $pin 1]
+  $near setPlacementStatus PLACED
 
   # The feeds nearest the aim by estimate are timed with the buffer on
   # them, and the search ends within 10 ps before the aim and 5 ps after
@@ -434,7 +458,7 @@ foreach iterm $ram_clocks {
   set tried {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
     lassign $candidate estimate reach feed
-    sram_buffer_on_feed $buffer $feed
+    sram_buffer_on_feed $buffer $near $feed $reach $iterm
     estimate_parasitics -placement
     set clock [arrival_ps $iterm]
     lappend tried [list [expr {abs($clock - $aim)}] $reach $feed $clock]
@@ -445,18 +469,25 @@ foreach iterm $ram_clocks {
   }
   if {[[$buffer findITerm A] getNet] eq "NULL"} {
     lassign [lindex [lsort -real -index 0 $tried] 0] miss reach feed clock
-    sram_buffer_on_feed $buffer $feed
+    sram_buffer_on_feed $buffer $near $feed $reach $iterm
   }
   if {abs($clock - $aim) > 30.0} {
     error "SRAM [$ram getName]: clock at [format %.1f $clock] ps against an aim of [format %.1f $aim] ps"
   }
-  lappend sram_rows [list $iterm [$ram getName] [$feed getName] [expr {$reach / double($dbu)}] $drivers $aim]
+  if {[[$near findITerm A] getNet] eq "NULL"} {
+    odb::dbInst_destroy $near
+    odb::dbNet_destroy $near_net
+    set repeated no
+  } else {
+    set repeated yes
+  }
+  lappend sram_rows [list $iterm [$ram getName] [$feed getName] [expr {$reach / double($dbu)}] $drivers $aim $repeated]
   incr index
 }
 estimate_parasitics -placement
 foreach row $sram_rows {
-  lassign $row iterm name feed reach drivers aim
-  puts $out [format "%-52s %-28s %7.1f %7.1f %7.1f %7.1f" $name $feed $reach $drivers $aim [arrival_ps $iterm]]
+  lassign $row iterm name feed reach drivers aim repeated
+  puts $out [format "%-52s %-28s %7.1f %7.1f %7.1f %7.1f %7s" $name $feed $reach $drivers $aim [arrival_ps $iterm] $repeated]
 }
 close $out
 global_connect
