@@ -27,7 +27,7 @@ port                 dir   clock     meaning
 ``hld_valid``        in    core_clk  a home word is offered
 ``hld_ready``        out   core_clk  the home buffer takes a word
 ``hld_data[127:0]``  in    core_clk  home word: a record, then a mask in
-                                     [31:0], for each atom
+                                     [31:0], the rest ignored, for each atom
 ``frc_valid``        out   core_clk  a force record is offered
 ``frc_ready``        in    core_clk  the receiver takes it
 ``frc_data[115:0]``  out   core_clk  force record
@@ -65,6 +65,10 @@ taken while ``imp_ready`` is high is never lost, and the port passes one beat
 per cycle while the writer takes them. Each accepted beat is broadcast
 exactly once.
 
+The streamer holds job N until home set N is in, and the port takes beats
+only while the buffers have room (259 from an empty array), so home set N
+must not wait for import job N to be taken.
+
 Home load port
 ~~~~~~~~~~~~~~
 
@@ -82,12 +86,20 @@ stay high for up to two words in those cycles and then falls. It is low while
 written to a half is never lost to the loader: the loader reads a half only
 when all 128 words of its set are in.
 
+With fewer than eight tiles a set is still 128 words and a job 64 records;
+atoms 8 x ``NUM_TILES`` to 63 are dropped and their records are all zero, tag
+included.
+
 Force port
 ~~~~~~~~~~
 
 Records leave in job order, 64 per job, tile 0 slot 0 first. ``frc_valid``
 stays high until the record is taken. The force buffer holds four jobs; while
 it is full, the unloader waits and the tiles keep their banks.
+
+With fewer than eight tiles a set is still 128 words and a job 64 records;
+atoms 8 x ``NUM_TILES`` to 63 are dropped and their records are all zero, tag
+included.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -104,6 +116,8 @@ case                     answer
 ``ahb_hsize`` not 2      ERROR, nothing changes
 unmapped address         ERROR
 core ready flag low      ERROR; an outstanding request is aborted with ERROR
+access that a core reset ERROR, or OKAY as performed just before the reset or
+meets                    right after it
 table, ``CUTOFF`` or     ERROR while ``CTRL.enable`` is 1 or the array is
 ``INV_RC2`` write        not idle; nothing changes
 table read               ERROR while ``CTRL.enable`` is 1 or the array is not
@@ -131,6 +145,8 @@ address    name      type fields
 0x1000 +   TABLE     RW   segment n (0 to 255), word w (0 to 3) at 0x1000 +
 16n + 4w                  16n + 4w, bits [32w+31 : 32w] of the segment's word
 ========== ========= ==== =======================================================
+
+A write to ``STATUS`` answers OKAY and changes nothing.
 
 All core registers reset to 0 on a core reset. The array is idle when the
 import port register and the import buffers are empty, no job is open at the streamer, no bank load is in
