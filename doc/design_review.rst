@@ -405,7 +405,9 @@ faults it showed, and what became of them:
        180 ps.
      - The fallback kept the same aim with the longer reach. Since the
        review of the SRAM feeds (M5 below) it is gone: a feed lies within
-       120 um, or the stage stops.
+       the stage's reach, or the stage stops. The reach was 120 um in
+       1.3; from release 1.4 it is 180 um, and a feed over 60 um ends in
+       a second BUFx12 beside the SRAM (``runs/r16_status_mend.rst``).
      - Not met in R17 or R20 (every SRAM found a feed within 120 um)
    * - L4
      - medium

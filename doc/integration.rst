@@ -9,6 +9,30 @@ and the node router of each copy sits in its notch. A copy runs on
 netlist, SPEF, the plain SDC of each mode, the tile's views and the sign-off
 configurations).
 
+Release 1.4
+-----------
+
+Release 1.4 mends the AHB slave's ``STATUS`` answer (``interface.rst``,
+Registers): an access that the core completed before a short core reset
+now answers 0 when the slave sees the core ready flag low, as every
+``STATUS`` access does then. That changes the top's RTL, so the top is
+laid out again from it. The tile hard macro is 1.2's. Integration must
+take again:
+
+* the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
+* the plain SDC of both modes, whose port delays name another reference
+  register for the mean clock arrival, since the tree is new;
+* the clock latencies and the skew that a copy uses (Clocks and resets):
+  the top's registers see ``core_clk`` earlier than in 1.3, and the
+  skew across both levels is smaller.
+
+What stays: the pins, their order and layers, the outline and the
+``core_clk`` pin at the notch's inner corner (the top's abstract LEF is
+the same bytes as in 1.1 to 1.3, ``make nbf_array-abstract`` on R22,
+sha256 ``afb018aa``), every view of the tile, the host's
+registers and every other port behaviour. ``make handoff`` builds the
+views from the routed top of main.
+
 Release 1.3
 -----------
 
@@ -19,14 +43,16 @@ Integration must take again the top's views:
 
 * the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
 * the plain SDC of both modes, whose port delays name another reference
-  register for the mean clock arrival, since the tree is new.
+  register for the mean clock arrival, since the tree is new;
+* the clock latencies: its registers saw ``core_clk`` at 387.5 ps at SS
+  (S36), and a copy used 65.3 ps of skew across both levels (R21).
 
 What stays: the pins, their order and layers, the outline and the
 ``core_clk`` pin at the notch's inner corner (the top's abstract LEF is
 the same bytes as 1.2's and 1.1's, ``make nbf_array-abstract`` on R20, sha256 ``afb018aa``),
 every view of the tile, and the host's registers (``interface.rst``),
-``TABLE_SEL`` included. ``make handoff`` builds the views from the routed
-top of main.
+``TABLE_SEL`` included. At ``3fa224f``, ``make handoff`` builds the views
+of 1.3.
 
 Release 1.2
 -----------
@@ -200,33 +226,32 @@ the eight tile pins, and the top's registers are balanced to the tiles'
 registers behind them. ``fab_clk`` enters on the left edge (y 185.004) next
 to the AHB slave, as before. The two clocks are asynchronous.
 
-=============================== =========== =========== ===========
-figure (ps)                     1.0, SS     1.1, SS     1.1, FF
-=============================== =========== =========== ===========
-``core_clk`` mean arrival at    561.0       361.8       240.4
+=============================== =========== ===========
+figure (ps)                     1.4, SS     1.4, FF
+=============================== =========== ===========
+``core_clk`` mean arrival at    369.8       244.4
 the top's registers
-``core_clk`` at the tile pins   --          165 to 197  --
-(routed, own report)
-insertion delay of the tile     250.5       181.5       117.8
+insertion delay of the tile     181.5       117.8
 (from its pin)
-``core_clk`` skew in the top    32.5        40.3        --
-``fab_clk`` mean arrival at     71.4        68.7        43.8
+``core_clk`` skew in the top    32.0        --
+``fab_clk`` mean arrival at     66.5        42.6
 its 105 registers
-``core_clk`` skew, both levels  54.0        63.3        50.3
+``core_clk`` skew, both levels  55.1        46.6
 (own flat timing)
-=============================== =========== =========== ===========
+=============================== =========== ===========
 
-The 1.0 figures come from S9, S10 and R9, and those of 1.1 from the clean
-run R12 (S17 for the tile, S18 for the top, and its own checks).
+The top's figures come from the clean run R24 of release 1.4 (the
+sign-off run S43 and the own flat timing), and the tile's from S17, since
+the tile has not changed since 1.1.
 
 The chip's tree must reach the ``core_clk`` pins of the four copies with
 matched latency. The skew of ``core_clk`` across both levels is held to
-120 ps, of which a copy keeps 70 ps and uses 63.3 ps at SS, so at least
+120 ps, of which a copy keeps 70 ps and uses 55.1 ps at SS, so at least
 50 ps remain for the difference between the copies' pins. Since the port
 budgets count from the mean arrival, the node router's registers on the
-``imp_`` and ``frc_`` ports must see ``core_clk`` 361.8 ps (SS) and
-240.4 ps (FF) after the copy's pin, and the AHB master's registers must
-see ``fab_clk`` 68.7 ps and 43.8 ps after it.
+``imp_`` and ``frc_`` ports must see ``core_clk`` 369.8 ps (SS) and
+244.4 ps (FF) after the copy's pin, and the AHB master's registers must
+see ``fab_clk`` 66.5 ps (SS) and 42.6 ps (FF) after it.
 
 Both resets are active low and synchronous, so each clock must run while
 its reset is held. A reset of one clock domain alone does this at the
