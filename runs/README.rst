@@ -158,6 +158,34 @@ S36 3fa224f    nbf_array sign-off +55.8   0       +10.7 FF  --         0       6
 S37 3fa224f    nbf_array sign-off +55.8   0       +10.7 FF  --         0       6,658.2 (fails on
                (release,                                                       the two open
                FAIL)                                                           goals)
+S39 b0a3b76    nbf_array sign-off --      --      --        --         --      -- (bench FAIL:
+               (design,                                                        core_reset, 8
+               bench)                                                          STATUS reads
+                                                                               0x00000001)
+S40 be6d1c2    nbf_array sign-off --      --      --        --         --      -- (design, bench,
+               (partial,                                                       coverage,
+               PASS)                                                           mutants pass)
+R22 53cbc17    nbf_array eco      +25.9   0       +11.0 FF  0          0       -- (41,127 cells)
+S38 53cbc17    nbf_array sign-off +27.0   0       +10.9 FF  --         --      -- (placement,
+               (partial,                                                       electrical,
+               PASS)                                                           slack, clocks)
+R23 f13be41    both      clean    --      --      --        --         --      -- (cut off in the
+                         run                                                   tile's sign-off
+                                                                               S41 when the
+                                                                               machine was
+                                                                               replaced)
+R24 f13be41    both      clean    --      --      --        --         --      -- (89.6 minutes)
+                         run
+S42 f13be41    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (clean,
+               release,
+               PASS)
+S43 f13be41    nbf_array sign-off +27.0   0       +10.9 FF  --         0       6,679.9 (own cells,
+               (clean,                                                         three goals open)
+               OPEN)
+S44 f13be41    nbf_array sign-off +27.0   0       +10.9 FF  --         0       6,679.9 (fails on
+               (release,                                                       the three open
+               FAIL)                                                           goals)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -208,6 +236,12 @@ Records
   hold cells, the kept layout R20 with its partial runs S33 and S34, and
   the clean run R21 of release 1.3 (S35 tile, S36 top) with its release
   run S37.
+
+* ``r16_status_mend.rst``: release 1.4: the ``STATUS`` mend with the
+  bench runs S39 and S40, the routing checks of the last stages, the top
+  laid out again (R22) with its partial run S38, the clean run R23 that
+  the machine's replacement cut off, the clean run R24 of release 1.4
+  (S42 tile, S43 top) and its release run S44.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of
