@@ -241,7 +241,7 @@ Records
   bench runs S39 and S40, the routing checks of the last stages, the top
   laid out again (R22) with its partial run S38, the clean run R23 that
   the machine's replacement cut off, the clean run R24 of release 1.4
-  (S42 tile, S43 top) and its release run S44.
+  (S42 tile, S43 top), its release run S44 and the local CI run C5.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of

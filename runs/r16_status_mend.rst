@@ -176,3 +176,14 @@ the branch's 210 ps (1.3: up to 211.0 ps, R20).
 
 ``make handoff`` on R24's build wrote 22 views; the top's abstract LEF
 is sha256 ``afb018aa``, as in 1.1 to 1.3.
+
+Local CI run (C5)
+-----------------
+
+C5 is ``.ci/run`` under ``env -i`` on a fresh clone of ``1602643`` (the
+design of ``f13be41``, with the record and pending rows of R24), with an
+empty ``HOME`` and no other run on the machine: ``27 passed, 0 open, 0
+failed`` in 812 s. Its longest step was the top's bench, mutants and
+coverage (812 s, peak 11.8 GB); the flow built both levels to their last
+stages (95 s and 166 s), and both eco stages and the tile's route stage
+wrote 0 violations and 0 wiring faults.
