@@ -554,9 +554,10 @@ foreach region [$block getRegions] {
 }
 repair_timing -setup
 set cells_before_hold [core_cell_count]
-# The inputs' hold is left to the eco stage, on extracted wires.
+# The inputs' hold is left to the eco stage, on extracted wires, and so is
+# any padding of the ends that meet the margin.
 input_hold_view -200 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
-repair_hold 5 -max_buffer_percent 40
+repair_hold 5 -max_buffer_percent 40 {*}[expr {[info exists hold_repair_on_estimates] ? $hold_repair_on_estimates : ""}]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set hold_cells [expr {[core_cell_count] - $cells_before_hold}]

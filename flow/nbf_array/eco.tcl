@@ -19,16 +19,17 @@ set eco_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 # more than the registers', since sign-off asks 10 ps of them at FF and
 # the mode constraints take the clock's mean from a reference register,
 # which left 2.5 ps less than the flow's view with 7 ps. The
-# earlier stages leave the inputs out, so their cells come in this pass,
-# which may add up to 5% of the cells. A hold cell costs about twice at SS
-# what it gives at FF, and the one on frc_ready left its setup at +17.7 ps,
-# so setup is repaired after it to the port paths' 30 ps, by sizing and
-# without taking buffers out. The registers' hold pass after it runs on
-# the plain constraints and keeps the shared 2%.
+# earlier stages leave the inputs out, and pad no register end that meets
+# the margin, so this pass may add up to 10% of the cells. A hold cell
+# costs about twice at SS what it gives at FF, and one at the head of
+# frc_ready left its setup at +6.9 ps, so the pass keeps 35 ps of setup,
+# the port paths' 30 ps and a little more. Setup is then repaired to 32 ps
+# by sizing, without taking buffers out. The registers' hold pass after it
+# runs on the plain constraints and keeps the shared 2%.
 proc eco_hold_view {} {
   global eco_sdc
   input_hold_view 10 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
-  repair_hold 5 -max_buffer_percent 5
+  repair_hold 5 -max_buffer_percent 10 -setup_margin 35
   read_sdc $eco_sdc
   repair_timing -setup -setup_margin 32 -skip_buffer_removal
 }

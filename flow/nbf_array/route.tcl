@@ -52,9 +52,12 @@ global_route -start_incremental
 # (86 ps at SS) that left it 34 ps of hold at FF and 26.8 ps of setup at SS,
 # against the 30 ps that the port paths are to keep. The AHB slave's ports
 # and chain 16 run on fab_clk.
+# Only the ends that miss the margin are mended here. Padding the ends
+# that met it narrowly took 2,197 hold cells on the 1.4 layout, where the
+# eco stage repairs hold on extracted wires anyway.
 input_hold_view -200 {fab_clk {^(ahb_h.*|fab_rst_n|scan_in\[16\])$} core_clk .}
 repair_timing -setup -setup_margin 35
-repair_hold 5 -max_buffer_percent 40
+repair_hold 5 -max_buffer_percent 40 {*}[expr {[info exists hold_repair_on_estimates] ? $hold_repair_on_estimates : ""}]
 read_sdc $sdc_file
 detailed_placement
 global_route -end_incremental
