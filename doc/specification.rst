@@ -600,17 +600,19 @@ The SRAM holds its inputs 50 ps after its clock at every corner, against a
 few picoseconds for a register, so its clock is tapped from the ungated
 trunk where it is aimed to arrive 55 ps at SS before the mean clock of the
 registers in the fan-in of its inputs. Each feed is a trunk net within
-180 um that meets that aim, checked by timing the tapped buffer, which
-should land within 10 ps before the aim and 5 ps after it. Where none of
-the ten nearest by estimate does, the one nearest in time stays, and one
-more than 30 ps off stops the stage. The buffer stands at the feed's
-driver, so that its wire to the SRAM loads the buffer and not the trunk
-net, which serves registers too. A feed over 60 um ends in a second
-BUFx12 beside the SRAM, so that the long wire drives a buffer's input and
-the SRAM's 25 fF clock pin sees a short one; the SRAMs by the clock pin
-and at the top of the trunk, whose near trunk nets come 300 ps or later,
-take their feeds so from the trunk's upper levels. The earlier clock also
-gives the SRAM's outputs that much more of the cycle. The SRAM inputs'
+240 um that meets that aim, checked by timing the tapped buffer, which
+should land within 10 ps before the aim and 5 ps after it. Of the twenty
+nearest by estimate, the shortest that does stays. Where none does, the
+one nearest the window stays, a late miss counting twice, since a late
+SRAM clock needs hold cells on the SRAM's inputs. One more than 30 ps off
+stops the stage. The buffer stands at the feed's driver, so that its
+wire to the SRAM loads the buffer and not the trunk net, which serves
+registers too. A feed over 60 um ends in a second BUFx12 beside the SRAM,
+so that the long wire drives a buffer's input and the SRAM's 25 fF clock
+pin sees a short one, and both of its buffers are SLVT. The SRAMs by the
+clock pin and at the top of the trunk, whose near trunk nets come 300 ps
+or later, take their feeds so from the trunk's upper levels. The earlier
+clock also gives the SRAM's outputs that much more of the cycle. The SRAM inputs'
 setup at SS pays for it, and their drivers stand beside the SRAMs. An aim
 of 35 ps left 1,060 hold cells on the SRAM inputs, and 65 ps brought about
 1,600 more repeaters onto the spine (``runs/r15_recovery.rst``). The SRAM's 218 ps from clock

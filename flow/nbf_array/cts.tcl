@@ -348,8 +348,9 @@ proc input_registers {ram} {
 # Ungated trunk nets, with their driver's place and the arrival at its
 # output. The tile branch and the leaves at registers are left out, since
 # a far load on a leaf slowed the SRAM and every register on it. A feed's
-# arrival at the SRAM is first estimated at 40 ps for the buffer and
-# 0.3 ps/um of wire, within 180 um.
+# arrival at the SRAM is first estimated from its reach, within 240 um, by
+# a fit to 120 timed feeds: 42 ps and 0.68 ps/um on one buffer, 51 ps and
+# 0.32 ps/um on two.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set trunk {}
@@ -387,8 +388,10 @@ while {[llength $nets]} {
 # 92 um of feed took 120 ps from the trunk net to the SRAM, and the SRAMs
 # by the clock pin, whose near trunk nets come 300 ps or later, landed up
 # to 41 ps after their aim. Since the SRAM's pin then sees only the short
-# wire from that buffer, such a feed may reach 180 um, where the earlier
-# trunk nets lie for the SRAMs at the top of the trunk.
+# wire from that buffer, such a feed may reach 240 um, where the earlier
+# trunk nets lie for the SRAMs at the top of the trunk and for the import
+# SRAMs by the clock pin. The two buffers of
+# such a feed are SLVT, as the tree's buffers on its long nets are.
 proc sram_buffer_on_feed {buffer near feed reach ram_pin} {
   lassign [dict get $::trunk $feed] point
   $buffer setLocation {*}$point
@@ -396,20 +399,37 @@ proc sram_buffer_on_feed {buffer near feed reach ram_pin} {
   [$buffer findITerm A] connect $feed
   $ram_pin disconnect
   if {$reach > $::repeat_reach * $::dbu} {
+    $buffer swapMaster $::long_feed_master
     [$near findITerm A] connect [[$buffer findITerm Y] getNet]
     $ram_pin connect [[$near findITerm Y] getNet]
   } else {
+    $buffer swapMaster $::buffer_master
     [$near findITerm A] disconnect
     $ram_pin connect [[$buffer findITerm Y] getNet]
   }
 }
 
+# A late SRAM clock needs hold cells on the SRAM's inputs, and an early
+# one takes setup slack that the drivers beside the SRAM have to spare, so
+# a miss after the window counts twice.
+proc sram_clock_miss {clock aim} {
+  if {$clock > $aim + 5.0} {
+    return [expr {2.0 * ($clock - $aim - 5.0)}]
+  } elseif {$clock < $aim - 10.0} {
+    return [expr {$aim - 10.0 - $clock}]
+  }
+  return 0.0
+}
+
 set sram_lead 55.0
-set buffer_delay 40.0
-set wire_delay 0.3
-set longest_feed 180
+set buffer_delay 42.0
+set wire_delay 0.68
+set long_feed_delay 51.0
+set long_wire_delay 0.32
+set longest_feed 240
 set repeat_reach 60
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set long_feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set out [open $stage_dir/sram_clocks.txt w]
 puts $out [format "%-52s %-28s %7s %7s %7s %7s %7s" SRAM feed "um" "drivers" "aim" "clock" "near"]
 set sram_rows {}
@@ -429,9 +449,12 @@ foreach iterm $ram_clocks {
     lassign $place point time
     set reach [distance $point $pin]
     if {$reach <= $longest_feed * $dbu} {
-      set buffers [expr {$reach > $repeat_reach * $dbu ? 2 : 1}]
-      set expected [expr {$time + $buffers * $buffer_delay + $wire_delay * $reach / $dbu}]
-      lappend candidates [list [expr {abs($expected - $aim)}] $reach $net]
+      if {$reach > $repeat_reach * $dbu} {
+        set expected [expr {$time + $long_feed_delay + $long_wire_delay * $reach / $dbu}]
+      } else {
+        set expected [expr {$time + $buffer_delay + $wire_delay * $reach / $dbu}]
+      }
+      lappend candidates [list [sram_clock_miss $expected $aim] $reach $net]
     }
   }
   if {![llength $candidates]} {
@@ -443,34 +466,31 @@ foreach iterm $ram_clocks {
   [$buffer findITerm Y] connect $net
   # The buffer beside the SRAM stands 3 um left of its clock pin, on the
   # edge that holds its pins; legalizing places it after the repair.
-  set near [odb::dbInst_create $block $buffer_master clkbuf_sram_${index}_near]
+  set near [odb::dbInst_create $block $long_feed_master clkbuf_sram_${index}_near]
   set near_net [odb::dbNet_create $block clknet_sram_${index}_near]
   $near_net setSigType CLOCK
   [$near findITerm Y] connect $near_net
   $near setLocation [expr {[lindex $pin 0] - round(3 * $dbu)}] [lindex $pin 1]
   $near setPlacementStatus PLACED
 
-  # The feeds nearest the aim by estimate are timed with the buffer on
-  # them, and the search ends within 10 ps before the aim and 5 ps after
-  # it. Failing that, the feed nearest the aim stays, and one more than
-  # 30 ps off stops the stage, since an early clock takes from the inputs'
-  # setup and a late one needs hold cells.
+  # The twenty feeds nearest the aim by estimate are timed with the buffer
+  # on them. The shortest that lands within 10 ps before the aim and 5 ps
+  # after it stays, or else the one nearest the window, and one more than
+  # 30 ps off stops the stage.
   set tried {}
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 19] {
     lassign $candidate estimate reach feed
     sram_buffer_on_feed $buffer $near $feed $reach $iterm
     estimate_parasitics -placement
     set clock [arrival_ps $iterm]
-    lappend tried [list [expr {abs($clock - $aim)}] $reach $feed $clock]
-    if {$clock >= $aim - 10.0 && $clock <= $aim + 5.0} {
-      break
-    }
+    set miss [sram_clock_miss $clock $aim]
+    lappend tried [list $miss $reach $feed $clock]
     [$buffer findITerm A] disconnect
   }
-  if {[[$buffer findITerm A] getNet] eq "NULL"} {
-    lassign [lindex [lsort -real -index 0 $tried] 0] miss reach feed clock
-    sram_buffer_on_feed $buffer $near $feed $reach $iterm
-  }
+  lassign [lindex [lsort -real -index 0 [lsort -integer -index 1 $tried]] 0] miss reach feed clock
+  sram_buffer_on_feed $buffer $near $feed $reach $iterm
+  estimate_parasitics -placement
+  set clock [arrival_ps $iterm]
   if {abs($clock - $aim) > 30.0} {
     error "SRAM [$ram getName]: clock at [format %.1f $clock] ps against an aim of [format %.1f $aim] ps"
   }
