@@ -449,6 +449,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# PLACEMENT IMPROVEMENT
+improve_placement
 check_placement -verbose
 estimate_parasitics -placement
 
