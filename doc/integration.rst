@@ -9,6 +9,27 @@ and the node router of each copy sits in its notch. A copy runs on
 netlist, SPEF, the plain SDC of each mode, the tile's views and the sign-off
 configurations).
 
+Release 1.5
+-----------
+
+Release 1.5 lays the top out again from 1.4's RTL with mended layout
+scripts (``runs/r17_top_relayout.rst``). The RTL, the registers and every
+port behaviour are 1.4's, and the tile hard macro is 1.2's. Integration
+must take again:
+
+* the GDS, DEF, routed netlist and SPEF of ``nbf_array``;
+* the plain SDC of both modes, whose port delays name another reference
+  register for the mean clock arrival, since the tree is new;
+* the clock latencies and the skew that a copy uses (Clocks and resets):
+  the top's registers see ``core_clk`` later than in 1.4, as in 1.3, and
+  the skew across both levels is larger than in 1.4.
+
+What stays: the pins, their order and layers, the outline and the
+``core_clk`` pin at the notch's inner corner (the top's abstract LEF is
+the same bytes as in 1.1 to 1.4, ``make handoff`` in the clean run R35,
+sha256 ``afb018aa``), every view of the tile, the host's registers and
+every port behaviour.
+
 Release 1.4
 -----------
 
@@ -227,31 +248,31 @@ registers behind them. ``fab_clk`` enters on the left edge (y 185.004) next
 to the AHB slave, as before. The two clocks are asynchronous.
 
 =============================== =========== ===========
-figure (ps)                     1.4, SS     1.4, FF
+figure (ps)                     1.5, SS     1.5, FF
 =============================== =========== ===========
-``core_clk`` mean arrival at    369.8       244.4
+``core_clk`` mean arrival at    387.6       255.1
 the top's registers
 insertion delay of the tile     181.5       117.8
 (from its pin)
-``core_clk`` skew in the top    32.0        --
-``fab_clk`` mean arrival at     66.5        42.6
+``core_clk`` skew in the top    27.7        --
+``fab_clk`` mean arrival at     66.5        42.5
 its 105 registers
-``core_clk`` skew, both levels  55.1        46.6
+``core_clk`` skew, both levels  63.6        48.1
 (own flat timing)
 =============================== =========== ===========
 
-The top's figures come from the clean run R24 of release 1.4 (the
-sign-off run S43 and the own flat timing), and the tile's from S17, since
+The top's figures come from the clean run R35 of release 1.5 (the
+sign-off run S47 and the own flat timing), and the tile's from S17, since
 the tile has not changed since 1.1.
 
 The chip's tree must reach the ``core_clk`` pins of the four copies with
 matched latency. The skew of ``core_clk`` across both levels is held to
-120 ps, of which a copy keeps 70 ps and uses 55.1 ps at SS, so at least
+120 ps, of which a copy keeps 70 ps and uses 63.6 ps at SS, so at least
 50 ps remain for the difference between the copies' pins. Since the port
 budgets count from the mean arrival, the node router's registers on the
-``imp_`` and ``frc_`` ports must see ``core_clk`` 369.8 ps (SS) and
-244.4 ps (FF) after the copy's pin, and the AHB master's registers must
-see ``fab_clk`` 66.5 ps (SS) and 42.6 ps (FF) after it.
+``imp_`` and ``frc_`` ports must see ``core_clk`` 387.6 ps (SS) and
+255.1 ps (FF) after the copy's pin, and the AHB master's registers must
+see ``fab_clk`` 66.5 ps (SS) and 42.5 ps (FF) after it.
 
 Both resets are active low and synchronous, so each clock must run while
 its reset is held. A reset of one clock domain alone does this at the

@@ -186,6 +186,34 @@ S43 f13be41    nbf_array sign-off +27.0   0       +10.9 FF  --         0       6
 S44 f13be41    nbf_array sign-off +27.0   0       +10.9 FF  --         0       6,679.9 (fails on
                (release,                                                       the three open
                FAIL)                                                           goals)
+R25 d0f0e28    nbf_array eco      +25.9   0       +11.0 FF  0          0       -- (1.4 rebuilt,
+                                                                               41,127 cells)
+R26 f44c3d7    nbf_array eco      +51.9   0       +11.3 FF  0          0       -- (1.3 rebuilt,
+                                                                               40,208 cells)
+R27 (tree)     nbf_array eco      +36.5   0       +11.0 FF  0          0       -- (39,534 cells)
+R28 (tree)     nbf_array eco      +33.1   0       +5.2 FF   0          0       -- (38,377 cells,
+                                                                               not kept)
+R29 (tree)     nbf_array eco      +65.7   0       +10.6 FF  0          0       -- (39,546 cells)
+R30 (tree)     nbf_array eco      +50.7   0       +10.1 FF  0          0       -- (39,521 cells)
+R31 (tree)     nbf_array eco      +45.5   0       +11.3 FF  0          0       -- (38,957 cells,
+                                                                               not kept)
+R32 (tree)     nbf_array eco      +55.9   0       +10.1 FF  0          0       -- (39,446 cells,
+                                                                               not kept)
+R33 (tree)     nbf_array eco      +41.4   0       +11.2 FF  0          0       -- (39,068 cells)
+S45 (tree)     nbf_array sign-off +43.0   0       +11.1 FF  --         --      6,636.6 (own cells;
+               (partial,                                                       placement,
+               PASS)                                                           electrical,
+                                                                               slack, clocks)
+R34 86c5bd3    both      eco      +41.4   0       +11.2 FF  0          0       -- (R33's DEF)
+R35 e11e18e    both      clean    --      --      --        --         --      -- (107.2 minutes)
+                         run
+S46 e11e18e    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (clean,
+               release,
+               PASS)
+S47 e11e18e    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6,636.6 (own cells,
+               (clean,                                                         two goals open)
+               OPEN)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -242,6 +270,12 @@ Records
   laid out again (R22) with its partial run S38, the clean run R23 that
   the machine's replacement cut off, the clean run R24 of release 1.4
   (S42 tile, S43 top), its release run S44 and the local CI run C5.
+
+* ``r17_top_relayout.rst``: release 1.5: the top laid out again without
+  1.4's losses, with the rebuilds R25 and R26 of 1.4 and 1.3, the tries
+  R27 to R33, the partial run S45, the build R34 of the kept scripts, and
+  the clean run R35 of release 1.5 (S46 tile, S47 top) with its release
+  run S48.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of

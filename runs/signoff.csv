@@ -1,19 +1,19 @@
 name,figure,value
 nbf_array,bench_import_atoms_per_kcycle,1000
 nbf_array,bench_pair_forces_per_kcycle,8000
-nbf_array,cell_area_um2,6679.94
+nbf_array,cell_area_um2,6636.57
 nbf_array,core_area_um2,257369
 nbf_array,die_area_um2,259617
 nbf_array,excepted_endpoints,932
 nbf_array,exceptions,12
-nbf_array,hold_slack_ns,0.010854
+nbf_array,hold_slack_ns,0.011137
 nbf_array,max_delays_ns,0.68
 nbf_array,period_ns,0.68
-nbf_array,power_mw,127.106
-nbf_array,setup_slack_ns,0.027041
+nbf_array,power_mw,127.514
+nbf_array,setup_slack_ns,0.042972
 nbf_array,synth_cells,23147
 nbf_array,timed_endpoints,51506
-nbf_array,wire_length_um,1.23384e+06
+nbf_array,wire_length_um,1.20226e+06
 nbf_array_eco1,bench_import_atoms_per_kcycle,1000
 nbf_array_eco1,bench_pair_forces_per_kcycle,8000
 nbf_array_eco1,cell_area_um2,7055.6
