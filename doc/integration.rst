@@ -344,27 +344,27 @@ The drops of the two levels add, so each rail stays within 3%. The figures
 hold for the bump grid's phase above, and a copy placed or mirrored so that
 the bumps fall elsewhere on it must be judged again.
 
-==================================== ======== =============== ===============
-figure                               limit    1.0 (S9, S10)   1.1 (S17, S18)
-==================================== ======== =============== ===============
-IR drop in the tile                  0.5%     0.09%           0.10%
-IR drop in the top, from the bumps   2.5%     1.24%           2.27%
-both levels together                 3%       1.33%           2.37%
-==================================== ======== =============== ===============
+==================================== ======== =============== =============== ===============
+figure                               limit    1.0 (S9, S10)   1.1 (S17, S18)  1.5 (S46, S47)
+==================================== ======== =============== =============== ===============
+IR drop in the tile                  0.5%     0.09%           0.10%           0.10%
+IR drop in the top, from the bumps   2.5%     1.24%           2.27%           1.80%
+both levels together                 3%       1.33%           2.37%           1.90%
+==================================== ======== =============== =============== ===============
 
 Power at TT on the workload, one copy, by part:
 
-==================================== =============== ===============
-part                                 1.0 (S9, S10)   1.1 (S17, S18)
-==================================== =============== ===============
-eight tiles                          66.5            56.0
-of them clock buffers                29.4            19.2
-twelve SRAMs, as counted             109.2           60.0
-the top's own cells                  10.7            10.4
-of them clock buffers                5.0             4.54
-one copy                             186.4           126.4
-four copies                          745.4           505.5
-==================================== =============== ===============
+==================================== =============== =============== ===============
+part                                 1.0 (S9, S10)   1.1 (S17, S18)  1.5 (S46, S47)
+==================================== =============== =============== ===============
+eight tiles                          66.5            56.0            56.0
+of them clock buffers                29.4            19.2            19.2
+twelve SRAMs, as counted             109.2           60.0            60.0
+the top's own cells                  10.7            10.4            11.5
+of them clock buffers                5.0             4.54            5.58
+one copy                             186.4           126.4           127.5
+four copies                          745.4           505.5           510.1
+==================================== =============== =============== ===============
 
 Figures are in mW. The kit's SRAM view carries a clock-pin energy that
 comes to 4.09 to 4.10 mW for each SRAM on the workload, and the sign-off
