@@ -396,6 +396,8 @@ faults it showed, and what became of them:
      - A feed is accepted only within 10 ps before and 5 ps after the
        aim; otherwise the feed nearest the aim stays, and a miss over
        30 ps stops the stage. ``sram_clocks.txt`` gives aim and result.
+       From release 1.5 the shortest feed in the window stays, and
+       otherwise the one nearest the window, a late miss counting twice.
      - The tree stage's ``sram_clocks.txt``; sign-off setup at SS
    * - L3
      - medium
@@ -406,8 +408,9 @@ faults it showed, and what became of them:
      - The fallback kept the same aim with the longer reach. Since the
        review of the SRAM feeds (M5 below) it is gone: a feed lies within
        the stage's reach, or the stage stops. The reach was 120 um in
-       1.3; from release 1.4 it is 180 um, and a feed over 60 um ends in
-       a second BUFx12 beside the SRAM (``runs/r16_status_mend.rst``).
+       1.3 and 180 um in 1.4, where a feed over 60 um first ended in a
+       second BUFx12 beside the SRAM (``runs/r16_status_mend.rst``); from
+       release 1.5 it is 240 um (``runs/r17_top_relayout.rst``).
      - Not met in R17 or R20 (every SRAM found a feed within 120 um)
    * - L4
      - medium
