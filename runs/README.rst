@@ -214,6 +214,9 @@ S46 e11e18e    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8
 S47 e11e18e    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6,636.6 (own cells,
                (clean,                                                         two goals open)
                OPEN)
+S48 e11e18e    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6,636.6 (fails on
+               (release,                                                       the two open
+               FAIL)                                                           goals)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records

@@ -200,5 +200,14 @@ over the branch's 210 ps target at tiles 5 and 7 (1.4: 208.4 ps), which
 ``make handoff`` on R35's build wrote 22 views for commit ``e11e18e``;
 the top's abstract LEF is sha256 ``afb018aa``, as in 1.1 to 1.4.
 
+Release run (S48)
+-----------------
+
+S48 is ``signoff run signoff/nbf_array.toml --release`` on R35's build
+and clone, whose ``runs/signoff.csv`` held R35's record, under the same
+environment: **SIGNOFF FAIL** (3,946 s), since the release bars fail every
+open item. 28 checks pass, the record check among them (17 of 17 figures
+against R35's), and goals fail on the power and wire goals alone.
+
 What was not run: a local CI run on this release. CI runs on the
 landing.
