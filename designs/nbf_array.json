@@ -40,7 +40,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/empty_head"
     ],
     "seconds": 40,
     "plusargs": [

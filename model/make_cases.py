@@ -709,6 +709,37 @@ def build_carries():
     return case
 
 
+def build_empty_head():
+    # An empty job at the head of an import buffer, followed in that buffer by atoms. The first beat
+    # is written into buffer 0 and the buffers swap at the next edge, before set 0 is loaded, so the
+    # second beat is always the first entry of buffer 1, whatever the gaps at the port. The streamer
+    # reads it as job 1 and then every atom of job 2 from the same buffer without a swap, so an atom
+    # taken for empty loses its force. The bench runs this case as short_jobs from another folder.
+    case = CaseBuilder("empty_head", 8008, cutoff=65535, inv_rc2=65535, segments=64)
+    rng = case.rng
+    tag = [0x30000]
+
+    def homes():
+        tag[0] += 0x1000
+        return designed_home_set(case, tag[0])
+
+    def job(plan):
+        home_set = homes()
+        fix_pair_slots(home_set, plan)
+        atoms, intended = designed_atoms(case, home_set, plan)
+        return case.add_job(home_set, atoms, intended)
+
+    job([[0]])
+    case.add_empty_job(homes())
+    # every home slot once, in random order
+    slots = list(range(model.HOME_ATOMS))
+    rng.shuffle(slots)
+    job([[slot] for slot in slots])
+    case.add_empty_job(homes())
+    job([[rng.randrange(64)] for _ in range(8)])
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "edges": build_edges,
@@ -719,15 +750,29 @@ BUILDERS = {
     "carries": build_carries,
 }
 
+# Cases that the bench runs under the name of one of its tests, from a folder of their own
+# (+cases=FOLDER). The generator's name, its folder and the test's name.
+EXTRA_CASES = {
+    "empty_head": (os.path.join(REPOSITORY, "tests", "empty_head"), "short_jobs"),
+}
+BUILDERS["empty_head"] = build_empty_head
+
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to build (default all)")
-    parser.add_argument("--output", default=CASES_FOLDER, help="folder for the case folders")
+    parser.add_argument("--output", default=CASES_FOLDER,
+                        help="folder for the case folders, except those of EXTRA_CASES, which keep their own")
     parser.add_argument("--check", action="store_true",
                         help="build into a temporary folder and compare with the committed cases")
     arguments = parser.parse_args()
     names = arguments.names or list(BUILDERS)
+
+    def folder(name):
+        if name in EXTRA_CASES:
+            root, test = EXTRA_CASES[name]
+            return os.path.join(root, test)
+        return os.path.join(arguments.output, name)
 
     if arguments.check:
         failed = 0
@@ -735,7 +780,7 @@ def main():
             for name in names:
                 BUILDERS[name]().write(os.path.join(scratch, name))
                 fresh = os.path.join(scratch, name)
-                committed = os.path.join(arguments.output, name)
+                committed = folder(name)
                 files = sorted(os.listdir(fresh))
                 match, mismatch, errors = filecmp.cmpfiles(fresh, committed, files, shallow=False)
                 ok = not mismatch and not errors
@@ -745,7 +790,7 @@ def main():
         return 1 if failed else 0
 
     for name in names:
-        summary = BUILDERS[name]().write(os.path.join(arguments.output, name))
+        summary = BUILDERS[name]().write(folder(name))
         print("{:10s} {}".format(name, summary))
     return 0
 

@@ -65,6 +65,16 @@ scheme = "qualified"
 from = ["u_host.u_regs.rsp_rdata", "u_host.u_regs.rsp_error"]
 reason = "held from before the acknowledge rises until the next request; the slave takes them only after its synchronized acknowledge"
 
+# The locked bench once more, on a case of its own: an empty job at the head
+# of an import buffer with the next job's atoms behind it in that buffer
+# (model/make_cases.py, build_empty_head). The bench names the case after
+# its test, so it runs as short_jobs from tests/empty_head. The bench may
+# have twelve runs and has them all, so this run is a bench of its own.
+[[extra_bench]]
+top = "nbf_array_tb"
+files = ["tb/nbf_array_tb.sv"]
+plusargs = ["+test=short_jobs +cases=tests/empty_head"]
+
 [files]
 synth = "build/nbf_array/synth/nbf_array.v"
 def = "build/nbf_array/eco/nbf_array.def"
