@@ -295,4 +295,4 @@ nbf_array-power-breakdown:
 include mk/handoff.mk
 
 # TABLE READ-BACK
-include mk/table_checks.mk
+include mk/table_checks.mk mk/streamer_fault.mk

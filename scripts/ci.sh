@@ -69,6 +69,7 @@ beside_step tile-reset-x "" 500 4 make nbf_tile-reset-x
 beside_step array-reset-x "" 1500 4 make nbf_array-reset-x
 beside_step array-latency "" 1000 4 make nbf_array-latency
 beside_step array-table-fault "" 1500 4 make nbf_array-table-fault
+beside_step array-empty-head-fault "" 1500 4 make nbf_array-empty-head-fault
 
 # TOP LAYOUT
 # make all finds the tile's stages and views up to date and runs the top's.

@@ -41,6 +41,7 @@ beside array-latency $OWN_CHECK_MB make nbf_array-latency NETLIST=1
 beside vt-mix $OWN_CHECK_MB make vt-mix
 beside spine $OWN_CHECK_MB make nbf_array-spine
 beside array-table-fault $OWN_CHECK_MB make nbf_array-table-fault
+beside array-empty-head-fault $OWN_CHECK_MB make nbf_array-empty-head-fault
 beside array-read-path $OWN_CHECK_MB make nbf_array-read-path
 beside flat-timing $FLAT_TIMING_MB make nbf_array-flat-timing
 join_steps
