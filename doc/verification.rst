@@ -5,7 +5,8 @@ The bench (``tb/nbf_array_tb.sv``) was written from the specification by an
 engineer who did not write the RTL. It drives the array's ports only, loads
 the tables and registers over AHB, and compares every force record bit for
 bit with the case files that the reference model writes
-(``model/make_cases.py`` into ``tests/cases/``). The tile is tested in place
+(``model/make_cases.py`` into ``tests/cases/``, and one case into
+``tests/empty_head/``). The tile is tested in place
 by the same bench.
 
 Runs
@@ -26,6 +27,9 @@ edges           edges,      exclusion at tag distances -17 to 16, cutoff
 short_jobs      short_jobs  one-atom, empty and last-atom-only jobs; a long
                             job followed by a one-atom job; job ends at the
                             last entries of an import buffer
+short_jobs      empty_head  an empty job as the first entry of import buffer
+(extra bench)               1, then a job of 64 atoms, one at each home
+                            slot, read from that buffer without a swap
 one_match       one_match   one match per atom at one tile, import rate
 jobs300         jobs300     300-atom jobs, import rate across buffer swaps
 core_reset      small       core resets of 1 and 12 cycles with a table write
@@ -40,6 +44,15 @@ backpressure    workload    random ``frc_ready`` and a 3,000-cycle stall
 random          short_jobs, a second case started in bank 1 without a reset
                 small
 =============== =========== ==================================================
+
+The bench names the case after its test, so the ``empty_head`` case
+(``tests/empty_head/short_jobs``, written by ``model/make_cases.py``) runs
+as ``short_jobs`` with ``+cases=tests/empty_head``. The bench may have
+twelve runs and has them all, so this run is an extra bench of the same
+file in ``signoff/nbf_array.toml``. The sign-off command counts it for
+mutants and coverage, but not at a release, and its bench check does not
+run it; ``make nbf_array-empty-head-fault`` runs it on the RTL (Own
+checks).
 
 Every run also checks, at the ports, that ready and valid are low in reset
 and while disabled, that ``frc_data`` holds while stalled, the AHB response
@@ -88,6 +101,31 @@ any of them change an output:
 The bench may not reach inside the design, so no check on internal signals
 stands in for these.
 
+The streamer takes an entry's empty bit from flags looked up a cycle ahead,
+``current_empty = read_q ? ahead_empty[1] : ahead_empty[0]``. With
+``ahead_empty[0]`` on both arms it keeps the empty bit of the stream
+buffer's first entry for every entry that it reads without a swap. All
+twelve runs passed with that fault, for two reasons:
+
+* No case had an empty job as a buffer's first entry. With a non-empty
+  first entry the fault only takes empty entries for atoms.
+* The bench drives random data on an empty job's beat. An empty entry
+  taken for an atom then carries a random position, which lands within
+  the cutoff of one of the 64 home atoms with a chance of about 3 in
+  100,000 at the largest cutoff (65,535 of 2^24 on each axis). It then
+  matches nothing and changes no output.
+
+The ``empty_head`` case puts an empty job at the head of import buffer 1.
+That is the second beat of a stream, which follows the first swap
+whatever the gaps at the port. Behind it in the same buffer is a job of
+64 atoms, one at each home slot. With the fault every one of those atoms
+is taken for empty. All 64 records of job 2 then come out zero, and the
+run fails at its first record (``make nbf_array-empty-head-fault``).
+
+The other effect, an empty entry taken for an atom, is still shown by no
+run. The locked bench chooses the data of empty beats; a bench that put a
+matching atom on an empty job's beat would show it as a force.
+
 Own checks
 ----------
 
@@ -96,40 +134,45 @@ from ``make`` targets that CI and ``make signoff`` call. Each prints a line
 per item and fails on a miss, an unknown value, a missing file or a line it
 cannot read.
 
-=========================== ==================================================
-target                      what it checks
-=========================== ==================================================
-``LEVEL-scan-shift``        Every chain shifts a known sequence (runs of ones
-                            and zeros, then a pseudo-random one that differs by
-                            chain) with ``scan_mode`` and ``scan_en`` high. The
-                            sequence must come out after exactly the number of
-                            flops that a trace of the netlist counts on the
-                            chain, with the chain's inversion, and no X. The
-                            top runs with each tile's routed netlist.
-``LEVEL-reset-x``           From an unknown start, both resets held with quiet
-                            inputs, then 600 cycles: every control output is
-                            known and at its reset value, at the top for every
-                            tile too; the readies stay low until
-                            ``CTRL.enable`` is written. RTL, or ``NETLIST=1``.
-``nbf_array-latency``       A short job and table reads, timed at the SRAM and
-                            tile pins: every tile takes each atom exactly 6
-                            edges after its buffer read, and its coefficients
-                            exactly 7 edges after ``tbl_index``.
-``nbf_array-flat-timing``   The routed top with every tile's routed netlist and
-                            its own extraction, at SS and FF in ``func`` and
-                            ``shift``, one session each: setup and hold, and
-                            the ``core_clk`` skew over every register of both
-                            levels (limit 120 ps).
-``vt-mix``                  SLVT share of cells per level and in all (top and
-                            eight tiles), limit 25%.
-``handoff``                 Every hand-off view is there and not empty, and no
-                            source stage was built from another version of a
-                            view that is handed off with it.
-``nbf_array-abstract``      The top's abstract LEF: its OVERLAP rectangles are
-                            disjoint, lie inside the L and cover its area, every
-                            obstruction and pin shape lies inside the L, and
-                            the size is the bounding box.
-=========================== ==================================================
+=============================== ==================================================
+target                          what it checks
+=============================== ==================================================
+``LEVEL-scan-shift``            Every chain shifts a known sequence (runs of ones
+                                and zeros, then a pseudo-random one that differs by
+                                chain) with ``scan_mode`` and ``scan_en`` high. The
+                                sequence must come out after exactly the number of
+                                flops that a trace of the netlist counts on the
+                                chain, with the chain's inversion, and no X. The
+                                top runs with each tile's routed netlist.
+``LEVEL-reset-x``               From an unknown start, both resets held with quiet
+                                inputs, then 600 cycles: every control output is
+                                known and at its reset value, at the top for every
+                                tile too; the readies stay low until
+                                ``CTRL.enable`` is written. RTL, or ``NETLIST=1``.
+``nbf_array-latency``           A short job and table reads, timed at the SRAM and
+                                tile pins: every tile takes each atom exactly 6
+                                edges after its buffer read, and its coefficients
+                                exactly 7 edges after ``tbl_index``.
+``nbf_array-flat-timing``       The routed top with every tile's routed netlist and
+                                its own extraction, at SS and FF in ``func`` and
+                                ``shift``, one session each: setup and hold, and
+                                the ``core_clk`` skew over every register of both
+                                levels (limit 120 ps).
+``vt-mix``                      SLVT share of cells per level and in all (top and
+                                eight tiles), limit 25%.
+``handoff``                     Every hand-off view is there and not empty, and no
+                                source stage was built from another version of a
+                                view that is handed off with it.
+``nbf_array-empty-head-fault``  The ``empty_head`` run in the locked bench
+                                on the RTL and on a copy whose streamer takes
+                                the empty bit of the buffer's first entry for
+                                every entry (above): it must pass on the first
+                                and fail on the second.
+``nbf_array-abstract``          The top's abstract LEF: its OVERLAP rectangles are
+                                disjoint, lie inside the L and cover its area, every
+                                obstruction and pin shape lies inside the L, and
+                                the size is the bounding box.
+=============================== ==================================================
 
 Each was seen to fail once on a broken input, kept outside the repository:
 
@@ -148,6 +191,10 @@ Each was seen to fail once on a broken input, kept outside the repository:
   changed to SLVT
 * hand-off: an empty tile Liberty view and a missing top SPEF (nothing is
   copied), and a top built from an older tile view (three stale sources)
+* empty-head fault: the case read from ``tests/cases`` (the older
+  ``short_jobs``, which passes with the fault), the streamer's line
+  changed so that it is not found, and the case's ``expect.hex`` missing
+  (the run fails on the RTL)
 * abstract: the router's rectangular abstract unclipped (no OVERLAP layer,
   obstructions in the notch), an M3 obstruction added in the notch, and the
   upper OVERLAP rectangle removed (129,894 um2 covered of 193,719 um2)
