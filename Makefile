@@ -127,6 +127,8 @@ help:
 	@echo "make nbf_array-latency    broadcast (6) and table (7) spine latencies at every tile; NETLIST=1 too"
 	@echo "make nbf_array-table-fault"
 	@echo "                          a word planted wrong in table SRAM 5 must show in the host's read-back"
+	@echo "make nbf_array-empty-head-fault"
+	@echo "                          the empty_head run must pass on the RTL and fail with the streamer fault"
 	@echo "make nbf_array-flat-timing"
 	@echo "                          setup, hold and core_clk skew across both routed levels at SS and FF"
 	@echo "make vt-mix               SLVT share of each level's routed netlist and of the whole"
