@@ -217,6 +217,27 @@ S47 e11e18e    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6
 S48 e11e18e    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6,636.6 (fails on
                (release,                                                       the two open
                FAIL)                                                           goals)
+S49 (tree)     nbf_array sign-off --      --      --        --         --      -- (design: 13
+               (partial,                                                       bench runs, at
+               FAIL)                                                           most 12)
+S50 (tree)     nbf_array sign-off --      --      --        --         --      -- (design and
+               (partial,                                                       bench)
+               PASS)
+S51 (tree)     nbf_array sign-off --      --      --        --         --      -- (coverage and
+               (partial,                                                       mutants, with
+               PASS)                                                           the extra bench)
+R36 088d668    both      clean    --      --      --        --         --      -- (88.6 minutes,
+                         run                                                   R35's DEFs)
+S52 088d668    nbf_tile  sign-off +18.8   0       +10.5 FF  --         0       8,464.6
+               (clean,
+               release,
+               PASS)
+S53 088d668    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6,636.6 (own cells,
+               (clean,                                                         two goals open)
+               OPEN)
+S54 088d668    nbf_array sign-off +43.0   0       +11.1 FF  --         0       6,636.6 (fails on
+               (release,                                                       the two open
+               FAIL)                                                           goals)
 === ========== ========= ======== ======= ======= ========= ========== ======= ===================
 
 Records
@@ -279,6 +300,11 @@ Records
   R27 to R33, the partial run S45, the build R34 of the kept scripts, and
   the clean run R35 of release 1.5 (S46 tile, S47 top) with its release
   run S48.
+
+* ``r18_empty_head.rst``: release 1.6: the streamer fault that every run
+  of 1.5 passed, the ``empty_head`` case and its runs S49 to S51, and the
+  clean run R36 of release 1.6 (S52 tile, S53 top) with its release run
+  S54.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of
