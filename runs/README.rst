@@ -304,7 +304,7 @@ Records
 * ``r18_empty_head.rst``: release 1.6: the streamer fault that every run
   of 1.5 passed, the ``empty_head`` case and its runs S49 to S51, and the
   clean run R36 of release 1.6 (S52 tile, S53 top) with its release run
-  S54.
+  S54, and the local CI run C6.
 
 Runs marked (tree) were built from a working tree between two commits,
 which their record names. "eco1 top" is ``nbf_array_eco1``, the ECO top of

@@ -149,3 +149,13 @@ clock report, power breakdown   10, 15  17, 768 pass
   top's GDS, netlist and SPEF have 1.5's sizes (293.6, 88.2 and 53.1
   MB); their digests were not compared with 1.5's. The top's sign-off
   configuration now names the extra bench.
+
+Local CI
+--------
+
+C6 was ``.ci/run`` under ``env -i`` with an empty ``HOME`` on a fresh
+clone of ``fc27a0e`` (release 1.6 with its documents), alone on the
+machine: 28 steps passed in 969 s. The top's function step (lock,
+design, bench, mutants and coverage, with the extra bench) took 969 s and
+peaked at 15.1 GB, over the 13 GB that ``scripts/ci.sh`` plans for it;
+``make nbf_array-empty-head-fault`` took 5 s.
