@@ -101,7 +101,8 @@ empty job's beat would show it as a force.
 The sign-off command's gate simulation and bench check run the design's
 twelve runs, not the extra bench (S53 lists 24 gate runs, the twelve on
 each netlist). We ran the case once on R36's routed netlists, outside
-``make``, with the cell models' specify blocks off (``-nospecify``),
+``make``, with the cell models' specify blocks off (the option that
+``SIM_NETLIST_OPTIONS`` in ``tools/tools.mk`` gives),
 the kit's SRAM model with its OR-write taken out, and the cells that
 ``scripts/sim_cells.py`` lists for the two netlists. It gave ``BENCH
 PASS``.
